@@ -29,7 +29,7 @@ define timed
 endef
 
 .PHONY: test signoff-function views signoff all synth synth-modules floorplan pdn place flow scan cts grt route eco final gds \
-        final-image ci-flow check-sdc-names \
+        final-image congestion-image corner-reports corner-report ci-flow check-sdc-names \
         check-floorplan check-floorplan-fault early image cases check-cases clean-flow
 
 all: place
@@ -186,6 +186,21 @@ final-image: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/9_final.odb flow/image.tcl
 	$(call timed,final_image,IMAGE_STAGE=9_final IMAGE_FILE=$@ xvfb-run -a -s "-screen 0 1280x1024x24" openroad -no_init -gui flow/image.tcl)
 
+congestion-image: $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_cts.odb flow/image.tcl
+	$(call timed,congestion_image,IMAGE_STAGE=6_cts IMAGE_CONGESTION=1 IMAGE_FILE=$@ xvfb-run -a -s "-screen 0 1280x1024x24" openroad -no_init -gui flow/image.tcl)
+
+# Timing reports of the final database, each mode at each corner
+corner-reports: $(FLOW_DIR)/9_final.odb flow/corner_report.tcl
+	@for mode in func bist shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory corner-report REPORT_MODE=$$mode REPORT_CORNER=$$corner || exit 1; \
+	done; done
+
+corner-report:
+	$(call timed,report_$(REPORT_MODE)_$(REPORT_CORNER),FLOW_CORNER=$(REPORT_CORNER) STAGE=9_final MODE=$(REPORT_MODE) $(OPENROAD) flow/corner_report.tcl)
+	@grep -E "^worst" $(LOG_DIR)/report_$(REPORT_MODE)_$(REPORT_CORNER).log
+
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
@@ -198,7 +213,7 @@ signoff-function:
 	signoff run signoff/ocotillo.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 TEST_STEPS := check-cases signoff-function ci-flow early check-floorplan check-floorplan-fault \
-              check-reset-x check-reset-fault check-tm2 check-tm2-fault
+              check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault
 
 test:
 	@passed=0; failed=0; \
@@ -230,8 +245,9 @@ views: $(FLOW_DIR)/9_final.gds
 
 # The whole chip from a clean checkout, then signoff and the project's checks
 signoff: views
-	signoff run signoff/ocotillo.toml -j 8 --out build/signoff/full
+	signoff run signoff/ocotillo.toml -j 8 --record --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks EM_IR_DIR=build/signoff/full/ir
 
 # Project checks that signoff does not make
 include checks/checks.mk
+include formal/formal.mk

@@ -10,11 +10,31 @@ set corner   $::env(CHECK_CORNER)
 set mode     $::env(CHECK_MODE)
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$project_root/constraints/ocotillo_$mode.sdc"}]
 
-# A register tree may use 0.3 ns of the 7.44 ns clk period. The stage budget
-# keeps about 6.2 ns for logic after uncertainty, derate and flop overhead, and
-# the split 16x16 products and the notch loop need most of it.
-set skew_bound_ns 0.3
 set skew_clocks   {clk adc_clk link_clk hclk}
+
+# Skew bound of the corner, from the specification's clock-tree table
+set specification $project_root/doc/specification.rst
+if {[info exists ::env(CHECK_SPECIFICATION)]} {
+  set specification $::env(CHECK_SPECIFICATION)
+}
+set skew_bound_ns ""
+set section ""
+if {[file exists $specification]} {
+  set text [open $specification]
+  foreach line [split [read $text] "\n"] {
+    if {[regexp {^[0-9]+\.([0-9]+)? [A-Z]} $line]} {
+      set section $line
+    }
+    if {$section eq "2.4 Clock trees" && [regexp "^$corner +\\S+ +\\S+ +\\S+ +(\[0-9.\]+) *\$" $line -> bound]} {
+      set skew_bound_ns $bound
+    }
+  }
+  close $text
+}
+if {$skew_bound_ns eq ""} {
+  puts "FAIL clock_tree  no skew bound for the $corner corner in $specification"
+  exit 1
+}
 
 foreach input [list $database $sdc_file] {
   if {![file exists $input]} {

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database $::env(CHECK_DB)
-set band_pct 1.0
 
 if {![file exists $database]} {
   puts "FAIL utilization  no database $database"
@@ -59,8 +58,8 @@ puts [format "%-18s %12.0f" core $core_area]
 # Verdict
 # ------------------------------------------------------------------------------
 
-set target_pct [expr {100.0 * $target_utilization}]
-set ok [expr {abs($percent - $target_pct) <= $band_pct}]
-puts [format "%s utilization  %.2f%% of the core in %s (target %.1f +- %.1f)" \
-  [expr {$ok ? "PASS" : "FAIL"}] $percent [file tail $database] $target_pct $band_pct]
+lassign $utilization_band low high
+set ok [expr {$percent >= $low && $percent <= $high}]
+puts [format "%s utilization  %.2f%% of the core in %s (band %.1f to %.1f)" \
+  [expr {$ok ? "PASS" : "FAIL"}] $percent [file tail $database] $low $high]
 exit [expr {$ok ? 0 : 1}]

@@ -57,8 +57,8 @@ set_output_delay -clock clk -min 0.0  $timed_outputs
 # Reset
 # ------------------------------------------------------------------------------
 
-# rst_n reaches the flops directly in test and is held high while shifting,
-# so it keeps a bound but no hold check
-set_max_delay 7.44048 -ignore_clock_latency -from [get_ports rst_n]
-# Hold of an asynchronous assertion has no meaning at the pin
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is held high for the whole test session, shift and capture, so the
+# bypassed resets are constant and no recovery or removal check applies
+set_case_analysis 1 [get_ports rst_n]
+# Held at the pad's core pin as well
+set_case_analysis 1 [get_pins u_pad_rst_n/p2c]

@@ -54,7 +54,8 @@ only between outbound packets, so the link never carries a cut packet.
 Scan uses four chains from ``scan_in[i]`` to ``scan_out[i]`` with
 ``test_mode`` and ``scan_en`` high, shifting at 25 MHz on ``refclk``. In test
 mode every internal clock is replaced by ``refclk`` and the asynchronous resets
-come straight from ``rst_n``. Memory BIST runs at the functional clock and is
+come straight from ``rst_n``, which the tester holds high for the whole test
+session, shift and capture alike. Memory BIST runs at the functional clock and is
 started by a register write, so it can be run in the field as well as on the
 tester.
 

@@ -101,6 +101,32 @@ and ``sample_c`` with ``sample_valid`` high in slot cycle 0 of frame
 ``n / 8``, slot ``n mod 8``. Slot cycle numbers used below count from that cycle.
 The frame cycle is ``112 * slot_index + slot_cycle``.
 
+2.4 Clock trees
+---------------
+
+The clk tree drives every register and the ten macros from ``refclk``. Its
+register-tree skew is the spread of clock arrival over all registers of one
+clock, taken without derates. The bound protects hold on register-to-register
+paths with no logic between them, the scan-chain hops from ``Q`` to ``SCD`` in
+particular, so that such a path between two adjacent registers meets hold
+without a delay cell. It is the scan flop's shortest clock-to-Q less its hold
+requirement and the hold uncertainty. The figures are taken from the Liberty
+views of ``sg13g2_sdfrbpq_1`` at 0.0966 ns clock slew, 0.0186 ns data slew and
+1 fF load, with clock-to-Q derated early by 5%. Setup is not bounded here,
+because sign-off times every path with the propagated clocks, and the OCV
+derates on the clock paths are likewise charged path by path, where hold
+repair covers them.
+
+The clock-tree check reads the bounds from the table below.
+
+=======  ==============  ===========  ===========  ============
+Corner   Clock-to-Q      Hold         Hold         Skew bound
+         (ns)            (ns)         uncertainty  (ns)
+=======  ==============  ===========  ===========  ============
+fast     0.139           -0.082       0.050        0.17
+slow     0.299           -0.209       0.050        0.45
+=======  ==============  ===========  ===========  ============
+
 3. Schedule
 ===========
 
@@ -330,6 +356,14 @@ open in the half period before capture. The first routed layout has chains of
 1,616, 1,616, 1,616 and 1,615 flops with five lockup latches. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with the test enable on
 ``scan_en``, at every register bank with a load enable of eight bits or more.
+
+The test protocol holds ``rst_n`` static. The chip is reset in functional
+mode with a pulse of at least 160 ns, ``rst_n`` is then held high, and
+``test_mode`` rises. ``rst_n`` stays high for the whole test session, through
+every shift and capture cycle, and ``test_mode`` falls before the next reset.
+The asynchronous resets that the bypass takes from ``rst_n`` are therefore
+constant in test, the ``shift`` constraints hold ``rst_n`` at 1, and scan does
+not test the reset pins of the flops or the reset bypass.
 
 8.2 Memory BIST
 ---------------

@@ -40,3 +40,47 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min_max -to [get_ports {adc_conv detect* bist_* lvalid ldata*}] \
   -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $prefix.ports.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+
+# ------------------------------------------------------------------------------
+# Worst register-to-register setup
+# ------------------------------------------------------------------------------
+
+# Paths that start or end at a lockup latch borrow by design, and macro and
+# port paths have budgets of their own, so the worst path between two
+# edge-triggered flops is reported apart
+proc flop_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  set name [get_property $cell ref_name]
+  if {[string match RM_* $name] || [string match *dl* $name] || [string match *lgcp* $name]} {
+    return 0
+  }
+  foreach other [get_pins -of_objects $cell] {
+    if {[get_property $other is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set flop_path ""
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[flop_pin [get_property $path startpoint]] && [flop_pin $endpoint]
+      && [get_property $endpoint lib_pin_name] in {D SCD SCE}} {
+    set flop_path $path
+    break
+  }
+}
+set summary [open $prefix.flop_setup.rpt w]
+if {$flop_path eq ""} {
+  puts $summary "FAIL no flop-to-flop path among the 2,000 worst endpoints"
+} else {
+  puts $summary [format "worst flop-to-flop setup %s %s: %.3f ns, %s -> %s" $mode $corner \
+    [get_property $flop_path slack] [get_full_name [get_property $flop_path startpoint]] \
+    [get_full_name [get_property $flop_path endpoint]]]
+}
+close $summary
+puts [exec cat $prefix.flop_setup.rpt]

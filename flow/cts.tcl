@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_stage 5_scan
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source $platform_dir/setRC.tcl
 set ::ocotillo_mode flow
@@ -149,6 +150,73 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Large clock gates
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs a gate's registers on a subtree of their own, and
+# the correlator ring's gate with 495 registers came out one buffer level
+# deeper than the free branches, its flops arriving last. A gate whose
+# registers exceed the count or spread over more than the span limit is
+# copied, one copy for each group split by location, so each subtree is as
+# deep and as compact as the common 49-register gates.
+proc split_span {items size span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set cut [expr {[llength $items] / 2}]
+  return [concat [split_span [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_span [lrange $sorted $cut end] $size $span]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match *lgcp* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set groups [split_span $sinks $gate_sink_limit [expr {$gate_span_limit * $dbu}]]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block $master [$inst getName]_copy_$gate_copies]
+    set net  [odb::dbNet_create $block [$gated_net getName]_copy_$gate_copies]
+    incr gate_copies
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  set group [lindex $groups 0]
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+  $inst setLocation $x $y
+  puts "CTS: [$inst getName] split into [llength $groups] gates for [llength $sinks] registers"
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
@@ -250,12 +318,15 @@ set ::clock_tree_built 1
 read_sdc $sdc_flow
 
 # ------------------------------------------------------------------------------
-# Gated branches
+# Branch balance
 # ------------------------------------------------------------------------------
 
 # The tree builder balances the branches behind a clock gate only coarsely,
-# and they reach their flops about 0.6 ns before the free branches. Buffers
-# ahead of each early gate's clock pin close the gap, one round at a time.
+# and they reached their flops about 0.6 ns before the free branches. Leaves
+# far from their parent also come out early or late by up to 0.3 ns. Each
+# group of registers on one gate or one leaf whose mean arrival lies a step
+# or more ahead of the median register gets a buffer, ahead of the gate's
+# clock pin or between the leaf and its registers, one round at a time.
 proc gate_of {clock_pin} {
   set net [$clock_pin getNet]
   while {$net ne "NULL"} {
@@ -288,11 +359,45 @@ proc clock_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
+# A tree level that fans out over a long way, as into the pin channels of the
+# macro stacks, reaches its far leaves up to 0.3 ns late through the clock
+# wire's resistance. The late leaves of one parent get a strong buffer at
+# their centre, so that the long wire carries one load.
+estimate_parasitics -placement
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    lappend leaves [list $inst [clock_arrival [sta::find_pin [$inst getName]/X]]]
+  }
+}
+set leaf_median [lindex [lsort -real [lmap leaf $leaves {lindex $leaf 1}]] [expr {[llength $leaves] / 2}]]
+array unset late_leaves
+foreach leaf $leaves {
+  lassign $leaf inst arrival
+  if {$arrival - $leaf_median >= $late_leaf_margin} {
+    lappend late_leaves([[[$inst findITerm A] getNet] getName]) $inst
+  }
+}
+set repeaters 0
+set late_count 0
+foreach parent [array names late_leaves] {
+  set group $late_leaves($parent)
+  incr late_count [llength $group]
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 0}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 1}]] / [llength $group]}]
+  insert_buffer -load_pins [lmap inst $group {sta::find_pin [$inst getName]/A}] -buffer_cell $cts_root_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+  incr repeaters
+}
+puts "Balance: $late_count late leaves behind $repeaters repeaters"
+
 estimate_parasitics -placement
 set balance_count 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  array unset gated
-  set free {}
+  array unset branch_pins
+  array unset branch_arrivals
+  set all {}
   foreach pin [all_registers -clock_pins] {
     if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
       continue
@@ -302,30 +407,53 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       continue
     }
     set gate [gate_of $clock_pin]
-    if {$gate eq ""} {
-      lappend free [clock_arrival $pin]
+    if {$gate ne ""} {
+      set key [list gate [$gate getName]]
     } else {
-      lappend gated([$gate getName]) [clock_arrival $pin]
+      set key ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set key [list leaf [[$iterm getInst] getName]]
+        }
+      }
+    }
+    set arrival [clock_arrival $pin]
+    lappend all $arrival
+    if {$key ne ""} {
+      lappend branch_pins($key) $pin
+      lappend branch_arrivals($key) $arrival
     }
   }
-  set free [lsort -real $free]
-  set target [lindex $free [expr {[llength $free] / 2}]]
-  set inserted 0
-  foreach name [array names gated] {
-    set mean [expr {[tcl::mathop::+ {*}$gated($name)] / [llength $gated($name)]}]
+  # The target stays at the first round's median, which later rounds would
+  # otherwise push upwards
+  if {$round == 1} {
+    set all [lsort -real $all]
+    set target [lindex $all [expr {[llength $all] / 2}]]
+  }
+  set delayed_gates 0
+  set delayed_leaves 0
+  foreach key [array names branch_pins] {
+    set mean [expr {[tcl::mathop::+ {*}$branch_arrivals($key)] / [llength $branch_arrivals($key)]}]
     if {$target - $mean < $balance_step} {
       continue
     }
-    set gate [$block findInst $name]
-    insert_buffer -load_pins [list $name/CLK] -buffer_cell $balance_buffer \
-      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
-      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+    lassign $key kind name
+    set driver [$block findInst $name]
+    set location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+    if {$kind eq "gate"} {
+      insert_buffer -load_pins [list $name/CLK] -buffer_cell $balance_buffer \
+        -location $location -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      incr delayed_gates
+    } else {
+      insert_buffer -load_pins $branch_pins($key) -buffer_cell $balance_buffer \
+        -location $location -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      incr delayed_leaves
+    }
     incr balance_count
-    incr inserted
   }
-  puts [format "Balance: round %d, free branches at %.3f ns (median of %d), %d gates delayed" \
-    $round $target [llength $free] $inserted]
-  if {$inserted == 0} {
+  puts [format "Balance: round %d, target %.3f ns from %d registers, %d gates and %d leaves delayed" \
+    $round $target [llength $all] $delayed_gates $delayed_leaves]
+  if {$delayed_gates + $delayed_leaves == 0} {
     break
   }
   estimate_parasitics -placement
@@ -358,7 +486,7 @@ foreach port [get_ports $flag_delay_ports] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 optimize_mirroring
 check_placement -verbose

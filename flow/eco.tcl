@@ -41,7 +41,24 @@ set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
 puts "ECO: $check at [lindex $corners 0] from $from"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+free_test_mode
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${to}_before.rpt
+hold_test_mode
+
+# Pins over their limits, apart from the pads' bond side, which sign-off
+# judges against the board load
+set violations {}
+set report [open $report_dir/${to}_before.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    set pin [lindex $line 0]
+    if {![string match u_pad_*/pad $pin] && $pin ni $violations} {
+      lappend violations $pin
+    }
+  }
+}
+close $report
+puts "ECO: [llength $violations] pins over their slew, capacitance or fanout limit"
 
 # ------------------------------------------------------------------------------
 # Edits
@@ -73,9 +90,49 @@ set cells_before [cell_state]
 set nets_before  [net_state]
 global_route -start_incremental
 
+# A macro input gets a buffer beside it, since its limit is far tighter than
+# a buffer's. Any other pin gets a strong buffer at its net's driver.
+proc core_location {box} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 5000), [$core xMax] - 5000)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 5000), [$core yMax] - 5000)}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set buffered_nets {}
+foreach name $violations {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "ECO: no pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net in $buffered_nets} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "ECO: clock net [$net getName] left to the tree"
+    continue
+  }
+  if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+    insert_buffer -load_pins [list $pin] -buffer_cell $eco_pin_buffer \
+      -location [core_location [$iterm getBBox]] -buffer_name eco_pin_buffer -net_name eco_pin
+    continue
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  insert_buffer -net [$net getName] -buffer_cell $eco_net_buffer \
+    -location [core_location [$driver getBBox]] -buffer_name eco_net_buffer -net_name eco_net
+  lappend buffered_nets $net
+}
+
 switch $check {
   setup {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes
   }
   hold {

@@ -45,9 +45,6 @@ foreach inst [$block getInsts] {
 set scanned_area [expr {$cell_area - $flop_area + $flop_count * $scan_flop_area}]
 set planned_cell_area [expr {$scanned_area * (1.0 + $growth_to_place) * (1.0 + $growth_after_place)}]
 
-set core_needed [expr {sqrt(($planned_cell_area + $macro_area) / $target_utilization)}]
-set die_size    [expr {ceil($core_needed + 2 * $core_margin)}]
-
 initialize_floorplan \
   -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_margin $core_margin \
@@ -64,9 +61,18 @@ set core_area_um2 [expr {($core_right - $core_left) * ($core_top - $core_bottom)
 
 puts [format "Floorplan: synthesized cells %.0f um2 (%d flops), planned cells %.0f um2, macros %.0f um2" \
   $cell_area $flop_count $planned_cell_area $macro_area]
+set planned_utilization [expr {100.0 * ($planned_cell_area + $macro_area) / $core_area_um2}]
 puts [format "Floorplan: die %.2f um square, core %.2f x %.2f um at (%.2f, %.2f), planned utilization %.1f%%" \
   $die_size [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_left $core_bottom \
-  [expr {100.0 * ($planned_cell_area + $macro_area) / $core_area_um2}]]
+  $planned_utilization]
+
+# The outline is frozen, so a netlist that no longer fits it stops here
+lassign $utilization_band low high
+if {$planned_utilization < $low || $planned_utilization > $high} {
+  puts [format "FAIL planned utilization %.1f%% at the frozen die lies outside %.0f to %.0f%%" \
+    $planned_utilization $low $high]
+  exit 1
+}
 
 # ------------------------------------------------------------------------------
 # Tracks

@@ -50,7 +50,7 @@ report_worst_slack -min -digits 3
 
 if {$check eq "setup"} {
   if {$routed} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design_all -slew_margin $slew_margin -cap_margin $cap_margin
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes
 } else {

@@ -380,12 +380,60 @@ puts "Scan: $lockups lockup latches"
 global_connect
 
 # ------------------------------------------------------------------------------
+# test_mode tree
+# ------------------------------------------------------------------------------
+
+# The pad's core pin is limited to 1.2 ns and its loads lie all over the die.
+# Loads within 200 um of each other share a buffer at their centre, and a
+# strong buffer just inside the core edge drives those and the single loads.
+# Design repair then buffers the long wires.
+set test_mode_loads {}
+foreach iterm [$test_mode_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend test_mode_loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+  }
+}
+set group_index 0
+while {[llength $test_mode_loads]} {
+  lassign [lindex $test_mode_loads 0] pin x0 y0
+  set group {}
+  set rest {}
+  foreach load $test_mode_loads {
+    lassign $load pin x y
+    if {abs($x - $x0) + abs($y - $y0) <= 200 * $dbu} {
+      lappend group $load
+    } else {
+      lappend rest $load
+    }
+  }
+  set test_mode_loads $rest
+  if {[llength $group] < 2} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+  insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell sg13g2_buf_2 \
+    -location [list $x $y] -buffer_name test_mode_group_$group_index -net_name test_mode_group_$group_index
+  incr group_index
+}
+
+set pad_box [[[$block findInst u_pad_test_mode] findITerm p2c] getBBox]
+set core_box [$block getCoreArea]
+set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core_box xMin] + 5 * $dbu), [$core_box xMax] - 5 * $dbu)}]
+set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core_box yMin] + 5 * $dbu), [$core_box yMax] - 5 * $dbu)}]
+insert_buffer -net [$test_mode_net getName] -buffer_cell sg13g2_buf_8 \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name test_mode_root -net_name test_mode_tree
+puts "Scan: test_mode tree of $group_index group buffers and a root buffer"
+
+# ------------------------------------------------------------------------------
 # Scan enable tree and legal placement
 # ------------------------------------------------------------------------------
 
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -81,8 +81,11 @@ set abc_script     "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Utilization over the whole core, keep-out included
-set target_utilization 0.53
+# The die is frozen at the size that gave 53% utilization over the whole
+# core, keep-out included, with the growth shares below. The floorplan stops
+# when the planned utilization leaves the band.
+set die_size           2334.0
+set utilization_band   {52.0 54.0}
 
 # Standard-cell area grows from the scan-replaced synthesis to the final
 # layout. Both shares are measured on the first full pass, where placement
@@ -204,11 +207,19 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_max_fanout       8
 
-# Gated branches get one buffer a round while their flops' mean clock
-# arrival is this far ahead of the free branches' median
+# A clock gate drives at most this many registers, as the notch state gates
+# do, within this half-perimeter in um, and a larger one is copied by location
+set gate_sink_limit      64
+set gate_span_limit      400
+
+# A branch gets one buffer a round while its registers' mean clock arrival
+# is this far ahead of the median register. The step is half the buffer's
+# 0.08 ns at the slow corner, so a branch ends within 0.04 ns of the median.
+# Leaves this far behind the median get a repeater.
 set balance_buffer       sg13g2_buf_4
-set balance_step         0.08
-set balance_rounds       8
+set balance_step         0.04
+set balance_rounds       12
+set late_leaf_margin     0.10
 
 set flag_delay_ports     {adc_conv detect* bist_done bist_fail}
 set flag_delay_cell      sg13g2_dlygate4sd3_1
@@ -224,6 +235,8 @@ set eco_hold_margin      0.05
 # read up to half as much again as the flow's own estimate
 set extraction_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_slew_margin      25
+set eco_pin_buffer       sg13g2_buf_4
+set eco_net_buffer       sg13g2_buf_8
 set eco_cap_margin       25
 set slew_margin          10
 set cap_margin           10

@@ -41,3 +41,26 @@ proc read_stage {name} {
 proc write_stage {name} {
   write_db [stage_database $name]
 }
+
+# ------------------------------------------------------------------------------
+# Design repair of the test_mode net
+# ------------------------------------------------------------------------------
+
+# Case analysis hides a constant net from design repair, and test_mode spans
+# the die from its pad to the clock muxes, the reset bypass and the scan_out
+# gates. Its case value is lifted around each repair_design of the flow mode.
+proc free_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_pins u_pad_test_mode/p2c]
+}
+
+proc hold_test_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
+}
+
+proc repair_design_all {args} {
+  free_test_mode
+  repair_design {*}$args
+  hold_test_mode
+}

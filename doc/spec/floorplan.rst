@@ -88,6 +88,18 @@ the 250 um keep-out 1,357 um of the 1,614 um edge. Each stack is 3 x 118.78 +
 2 x 80 = 516 um tall, so the east side keeps 1,610 - 516 - 250 = 844 um between
 the band stack and the keep-out for the ten link pads' logic.
 
+Each macro's interface cells are placed in rows along its pin edge, outside the
+4 um halo, before global placement, and are held there while the placer pulls
+the rest of their logic towards them. They are the read registers on
+``A_DOUT``, the registers and gates that drive ``A_ADDR``, ``A_DIN``, the
+enables and the BIST port, and one buffer for each input net that several
+macros share (the band write data, for example), so that every macro pin is
+driven from within a few micrometres. Each cell stands as near as the row
+allows to the pins it serves, with as many rows as keep them 60% full. A
+read of 5.4 ns leaves the read register about 0.6 ns of wire at the slow
+corner, and ``A_DOUT`` is limited to 64 fF and its inputs to 0.595 ns of slew,
+which a register some hundred micrometres away misses.
+
 10.5 Keep-out
 -------------
 
@@ -130,3 +142,40 @@ south  IOVDD, test_mode, scan_en, VDD, VSS, scan_in[0], scan_in[1], scan_in[2],
 The ten link pads sit between the three east supply pads beside the band stack
 and the three beside the keep-out. ``refclk`` is the ninth pad of the west side,
 at its middle, and the clk tree starts there.
+
+10.8 Size
+---------
+
+The planned size is the count of the frozen RTL, 40,809 logic cells with 6,475
+flops in the flat synthesis of ``make synth`` at ``NOTCH_SECTIONS`` = 4, the
+accepted setting nearest the 32,000 cells first estimated. Logic cells exclude
+buffers, tie cells, pads and macros. The table below compares the first plan
+with the hierarchical synthesis of the same RTL (``make synth-modules``), whose
+units are optimized apart and so total 43,841 cells.
+
+=====================================  ==========  ==========
+Unit                                   Plan        Frozen RTL
+=====================================  ==========  ==========
+``clock_reset``, ``adc_port``          500         313
+``impulse_blanker``                    900         3,319
+notch cascade, 4 sections              7,600       16,717
+``filter_bank``                        4,000       6,280
+``fft16``                              2,300       5,431
+``preamble_correlator``                3,000       5,511
+``band_buffer``, ``framer``,           1,800       3,260
+``link_tx``
+``host_rx`` with its FIFO,             3,000       1,354
+``control_registers``
+``mbist`` with ten collars             1,800       1,024
+clock gates and muxes, synchronizers,  0           632
+SRAM wrappers, top level
+total                                  24,900      43,841
+=====================================  ==========  ==========
+
+The plan column is the first plan's unit budget with the notch cascade taken
+at four sections. The arithmetic units make up most of the difference. The
+7.44 ns stage at the slow corner needs Kogge-Stone adders and radix-4 Booth
+multipliers in two register stages, and each unit keeps per-phase state for
+three phases. A notch section takes about 3,970 cells against the 1,900 of the
+plan. The core and die of section 10.3 are sized from the area of this
+netlist, so the larger count is already in the outline.
