@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# fill.py    Activ, GatPoly and Metal2-5 density fill
+# fill.py    Activ, GatPoly and Metal1-5 density fill
 # ------------------------------------------------------------------------------
 
 import json
@@ -16,6 +16,13 @@ threads = 4
 
 def log(message):
     print(f"[fill {time.time() - started:6.1f} s] {message}", flush=True)
+
+
+# KLayout exits with status 0 on SystemExit with a message, so the message is
+# printed first and the exit takes a number.
+def stop(message):
+    print(f"ERROR {message}", flush=True)
+    raise SystemExit(1)
 
 
 # ------------------------------------------------------------------------------
@@ -52,16 +59,16 @@ keepout_space = 1.0
 ring_space = 1.0
 
 # Fill shapes. GatPoly covers Activ with the GFil.j end cap on every side.
-# Metal fill width and spacing follow M*Fil.a1 and M*Fil.b of the kit's extra
-# deck (1.0 and 0.42 um). The rule table's MFil_a1 and MFil_b entries (2.0 and
-# 0.6 um) are checked by no deck, and the kit's own filler draws 1.0 um squares.
+# Metal fill width and space are MFil_a1 and MFil_b of the kit's rule values
+# (2.0 and 0.6 um). The SG13G2 Layout Rules (section 5.18) and the kit's extra
+# deck allow 1.0 and 0.42 um, so the fill meets both.
 activ_size = 3.6
 gatpoly_size = 4.0
 gatpoly_cap = (gatpoly_size - activ_size) / 2
 feol_gap = max(rules["GFil_c"], rules["AFil_b"] - 2 * gatpoly_cap)
 feol_pitch = 5.0
-metal_gap = 0.42
-metal_min = 1.0
+metal_gap = rules["MFil_b"]
+metal_min = rules["MFil_a1"]
 metal_max = rules["MFil_a2"]
 assert gatpoly_cap >= 0.18 and gatpoly_size <= rules["GFil_a"] and activ_size >= rules["AFil_a1"]
 assert gatpoly_size + feol_gap <= feol_pitch
@@ -71,6 +78,7 @@ limits = {
     "Activ":   (rules["AFil_g"], rules["AFil_g1"], rules["AFil_g2"], rules["AFil_g3"]),
     "GatPoly": (rules["GFil_g"], 1.0, 0.0, 1.0),
 }
+limits["Metal1"] = (rules["M1_j"], rules["M1_k"], rules["MFil_h"], rules["MFil_k"])
 for name in ("Metal2", "Metal3", "Metal4", "Metal5"):
     limits[name] = (rules["Mn_j"], rules["Mn_k"], rules["MFil_h"], rules["MFil_k"])
 window_size = rules["MFil_h_w"]
@@ -80,26 +88,21 @@ assert rules["AFil_g_w"] == window_size
 # Metal layers and passes
 # ------------------------------------------------------------------------------
 
-# Routing tracks from sg13g2_tech.lef (pitch in um, counted from the die origin).
-# Strip centres sit half-way between two tracks, so a strip lands exactly in the
-# middle of a channel that is five tracks wide.
+# Routing direction of each layer
 metals = [
-    ("Metal2", 10, "vertical",   0.48),
-    ("Metal3", 30, "horizontal", 0.42),
-    ("Metal4", 50, "vertical",   0.48),
-    ("Metal5", 67, "horizontal", 0.42),
+    ("Metal1", 8,  "horizontal"),
+    ("Metal2", 10, "vertical"),
+    ("Metal3", 30, "horizontal"),
+    ("Metal4", 50, "vertical"),
+    ("Metal5", 67, "horizontal"),
 ]
 
-# Passes run in order, each on what the previous ones left:
-# (across, along, lattice tracks, along pitch, (track offset, along offset)...)
-strip_passes = [
-    (2.0, 4.58, 6, 5.0, [(0, 0.0), (2, 0.0), (4, 0.0), (0, 2.5)]),
-    (1.0, 4.58, 4, 5.0, [(0, 0.0), (1, 0.0), (2, 0.0), (3, 0.0), (0, 2.5), (1, 2.5)]),
-    (1.0, 2.0,  4, 2.5, [(0, 0.0), (1, 0.0), (2, 0.0), (3, 0.0), (0, 1.25), (1, 1.25)]),
-    (1.0, 1.0,  4, 1.5, [(0, 0.0), (1, 0.0), (0, 0.75)]),
-]
+# Channels between wires are filled whole and then cut by slots one fill
+# space wide. Pieces are no longer than the slot pitch less one space.
+slot_pitch = 5.0
+assert slot_pitch - metal_gap <= metal_max
 
-# Open areas take squares at 46 %, which leave no room for strips in between
+# Open areas take squares at 46 %, and the channel fill takes what is left
 open_square = 3.0
 open_pitch = 4.4
 
@@ -120,7 +123,7 @@ dbu = layout.dbu
 grid = round(0.005 / dbu)
 tops = layout.top_cells()
 if len(tops) != 1:
-    raise SystemExit(f"ERROR expected one top cell, found {len(tops)}")
+    stop(f"expected one top cell, found {len(tops)}")
 top = tops[0]
 
 
@@ -137,7 +140,7 @@ def shapes(layer, datatype, cell=top):
 seal = shapes(*seal_layer).merged()
 frame = seal.holes()
 if frame.is_empty():
-    raise SystemExit("ERROR no seal ring (EdgeSeal 39/0) found, fill needs the sealed layout")
+    stop("no seal ring (EdgeSeal 39/0) found, fill needs the sealed layout")
 
 # No-fill markers on every layer plus the keep-out box from the outline
 keep = pya.Region()
@@ -300,13 +303,31 @@ for name in ("Activ", "GatPoly"):
     bodies[name] = channel(f"{name}_body")
     coverage[name] = channel(f"{name}_cover")
 
-# Metals: open squares first, then strips along the routing direction, until
-# the tile reaches the target coverage
+# Metals: open squares first, then channel fill, until the tile reaches the
+# target coverage
 half = units(metal_gap / 2)
+core = units(metal_min / 2)
 metal_frame = frame.sized(half)
 processor.input("mframe", metal_frame)
 processor.input("ring", ring_block)
-for name, layer, direction, track in metals:
+
+# Slots across and along each direction over the whole die, in two phases.
+# The processor takes the regions by reference, so they are kept in a dict.
+slot_phases = [0, units(slot_pitch / 2)]
+slots = {}
+for phase in slot_phases:
+    slots[f"vslots{phase}"] = pya.Region()
+    slots[f"hslots{phase}"] = pya.Region()
+    for position in range(area.left // units(slot_pitch), area.right // units(slot_pitch) + 2):
+        centre = position * units(slot_pitch) + phase
+        slots[f"vslots{phase}"].insert(pya.Box(centre - half, area.bottom, centre + half, area.top))
+    for position in range(area.bottom // units(slot_pitch), area.top // units(slot_pitch) + 2):
+        centre = position * units(slot_pitch) + phase
+        slots[f"hslots{phase}"].insert(pya.Box(area.left, centre - half, area.right, centre + half))
+for name, region in slots.items():
+    processor.input(name, region)
+
+for name, layer, direction in metals:
     tag = name.lower()
     for datatype, suffix in [(0, "d"), (2, "p"), (22, "f"), (24, "s")]:
         processor.input(f"{tag}{suffix}", top.begin_shapes_rec(layout.layer(layer, datatype)))
@@ -321,19 +342,30 @@ for name, layer, direction, track in metals:
                   f" var {tag}need = {metal_target} * (mframe & _tile).area - {tag}base.area;"
                   f" var {tag}free = {tag}need > 0 ? {free} : Region.new();")
     passes = [(units(open_square), units(open_square), units(open_pitch), units(open_pitch), 0, 0)]
-    for across, along, tracks, along_pitch, offsets in strip_passes:
-        assert metal_min <= across <= metal_max and metal_min <= along <= metal_max
-        assert tracks * track >= across + metal_gap and along_pitch >= along + metal_gap
-        for offset, along_offset in offsets:
-            centre = (offset + 0.5) * track
-            if direction == "vertical":
-                passes.append((units(across), units(along), units(tracks * track), units(along_pitch),
-                               units(centre), units(along_offset)))
-            else:
-                passes.append((units(along), units(across), units(along_pitch), units(tracks * track),
-                               units(along_offset), units(centre)))
     script += place(tag, f"{tag}free", passes, half, f"{tag}need")
+
+    # Channel fill, twice with the slots shifted by half a pitch. Wide pieces
+    # are also cut across. Opening by the minimum width drops slivers. A piece
+    # that still breaks the width or space rule (two halves left by an opened
+    # neck) is dropped whole.
+    wide = "with_bbox_width" if direction == "vertical" else "with_bbox_height"
+    script.append(f"var {tag}taken = {tag}placed; var {tag}pieces = Region.new();")
+    for phase in slot_phases:
+        along, across = f"hslots{phase}", f"vslots{phase}"
+        if direction == "horizontal":
+            along, across = across, along
+        script.append(
+            f"var {tag}cut = {tag}need > 0 ?"
+            f" ({tag}free - {tag}taken).sized({-half}, {-half}, 2) - {along} : Region.new();"
+            f" var {tag}wide = {tag}cut.{wide}({units(metal_max) + 1}, nil, false);"
+            f" {tag}cut = ({tag}cut - {tag}wide) + ({tag}wide - {across});"
+            f" var {tag}new = {tag}cut.sized({-core}, {-core}, 2).sized({core}, {core}, 2) & {tag}cut;"
+            f" {tag}new = {tag}new.not_interacting({tag}new.width_check({units(metal_min)}).edges)"
+            f".not_interacting({tag}new.space_check({units(metal_gap)}).edges);"
+            f" {tag}need = {tag}need - {tag}new.area; {tag}pieces = {tag}pieces + {tag}new;"
+            f" {tag}taken = {tag}taken + {tag}new.sized({half}, {half}, 2); {tag}taken.merged_semantics = false;")
     script.append(f"var {tag}body = {tag}placed.sized({-half}, {-half}, 2); {tag}body.merged_semantics = false;"
+                  f" {tag}body = {tag}body + {tag}pieces; {tag}body.merged_semantics = false;"
                   f" _output({name}_body, {tag}body); _output({name}_cover, {tag}base + {tag}body);")
     bodies[name] = channel(f"{name}_body")
     coverage[name] = channel(f"{name}_cover")
@@ -357,7 +389,7 @@ while layout.has_cell(fill_name):
 fill_cell = layout.create_cell(fill_name)
 top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
 targets = {"Activ": (1, 22), "GatPoly": (5, 22)}
-targets.update({name: (layer, 22) for name, layer, _, _ in metals})
+targets.update({name: (layer, 22) for name, layer, _ in metals})
 for name, region in bodies.items():
     region.merged_semantics = False
     fill_cell.shapes(layout.layer(*targets[name])).insert(region)
@@ -447,6 +479,16 @@ for name, region in bodies.items():
         failures.append(f"{name} fill outside the seal ring at {outside.bbox().to_dtype(dbu)}")
     if not region.grid_check(grid, grid).is_empty():
         failures.append(f"{name} fill off the 5 nm grid")
+
+# Metal fill width and space, own and inherited
+for name, layer, _ in metals:
+    fill = shapes(layer, 22)
+    narrow = fill.width_check(units(metal_min))
+    if not narrow.is_empty():
+        failures.append(f"{name} fill under {metal_min} um wide at {narrow.bbox().to_dtype(dbu)}")
+    close = fill.space_check(units(metal_gap))
+    if not close.is_empty():
+        failures.append(f"{name} fill under {metal_gap} um apart at {close.bbox().to_dtype(dbu)}")
 
 layout.write(output)
 log(f"wrote {output}")

@@ -43,15 +43,17 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
   -rd width="$die" -rd height="$die" \
   -rd output="$flow/9_sealed.gds"
 
-# Own Activ, GatPoly and Metal2-5 fill, checked against the density rules
+# Own Activ, GatPoly and Metal1-5 fill, checked against the density rules
 klayout -n sg13g2 -zz -r "$root/flow/fill.py" \
   -rd input="$flow/9_sealed.gds" \
   -rd keepout="$keepout" \
   -rd output="$flow/9_filled.gds"
 
-# Metal1, TopMetal and leftover Metal2-5 fill from the kit. Its Activ and
-# poly step runs for far too long at this size, so it stays off.
+# TopMetal fill from the kit. Its Activ and poly step runs for far too long
+# at this size, and its 1 um metal squares at 0.42 um break the 2.0 um width
+# and 0.6 um spacing of the kit's fill rule values, so both steps stay off.
 klayout -n sg13g2 -zz -r "$scripts/filler.py" \
   -rd output_file="$flow/9_final.gds" \
   -rd no_activ \
+  -rd no_metal \
   "$flow/9_filled.gds"
