@@ -86,6 +86,11 @@ foreach net [$block getNets] {
 source $platform_dir/setRC.tcl
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  # The timer reads extracted parasitics only back from a SPEF file
+  close [file tempfile spef_file .spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   estimate_parasitics -placement
 }

@@ -16,6 +16,11 @@ read_sdc $project_root/constraints/ocotillo_$mode.sdc
 if {[string match 8_* $stage] || [string match 9_* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  # The timer reads extracted parasitics only back from a SPEF file
+  close [file tempfile spef_file .spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } elseif {$stage eq "7_grt"} {
   read_guides $flow_dir/7_grt.guide
   estimate_parasitics -global_routing

@@ -59,6 +59,11 @@ read_sdc $sdc_flow
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The timer reads extracted parasitics only back from a SPEF file
+close [file tempfile spef_file .spef]
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
