@@ -251,3 +251,4 @@ signoff: views
 # Project checks that signoff does not make
 include checks/checks.mk
 include formal/formal.mk
+include checks/bist_netlist.mk
