@@ -112,7 +112,13 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/extract.tcl flow/eco.tcl $(F
 	$(call timed,8_extract,FLOW_CORNER=slow EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl)
 	$(call timed,8_eco,FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=8_route ECO_TO=8_eco $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+# A second round on the ECO's own extraction, with the clock nets over the
+# fanout limit split
+$(FLOW_DIR)/8_clock.odb: $(FLOW_DIR)/8_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,8_extract_eco,FLOW_CORNER=slow EXTRACT_STAGE=8_eco $(OPENROAD) flow/extract.tcl)
+	$(call timed,8_clock,FLOW_CORNER=slow ECO_CHECK=clock ECO_FROM=8_eco ECO_TO=8_clock $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_clock.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,9_final,$(OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py

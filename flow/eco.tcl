@@ -64,6 +64,21 @@ puts "ECO: [llength $violations] pins over their slew, capacitance or fanout lim
 # Edits
 # ------------------------------------------------------------------------------
 
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {($groups / 2) * $size}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_groups [lrange $sorted $cut end] $size]]
+}
+
 proc cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -137,6 +152,47 @@ switch $check {
   }
   hold {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  clock {
+    # The tree builder gave the subtrees of the copied ring gates a root
+    # buffer with 16 leaves. A clock net over the fanout limit has its loads,
+    # antenna diodes aside, split by location with a buffer for each group.
+    set split_nets 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+          lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+      }
+      if {$driver eq "" || [llength $loads] <= $cts_max_fanout} {
+        continue
+      }
+      foreach group [split_groups $loads $cts_max_fanout] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_nets]
+        set branch [odb::dbNet_create $block clock_split_net_$split_nets]
+        $branch setSigType CLOCK
+        incr split_nets
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach item $group {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $branch
+        }
+        [$buffer findITerm X] connect $branch
+        [$buffer findITerm A] connect $net
+      }
+    }
+    global_connect
+    puts "ECO: $split_nets clock buffers on nets over the fanout limit"
   }
   default {
     error "unknown ECO check $check"
