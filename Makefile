@@ -113,7 +113,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/extract.tcl flow/eco.tcl $(F
 	$(call timed,8_eco,FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=8_route ECO_TO=8_eco $(OPENROAD) flow/eco.tcl)
 
 # A second round on the ECO's own extraction, with the clock nets over the
-# fanout limit split
+# fanout limit split and gates sized for sign-off's slower long wires
 $(FLOW_DIR)/8_clock.odb: $(FLOW_DIR)/8_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,8_extract_eco,FLOW_CORNER=slow EXTRACT_STAGE=8_eco $(OPENROAD) flow/extract.tcl)
 	$(call timed,8_clock,FLOW_CORNER=slow ECO_CHECK=clock ECO_FROM=8_eco ECO_TO=8_clock $(OPENROAD) flow/eco.tcl)

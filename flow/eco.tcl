@@ -193,6 +193,13 @@ switch $check {
     }
     global_connect
     puts "ECO: $split_nets clock buffers on nets over the fanout limit"
+
+    # Sign-off's extraction read a path through long wires 0.48 ns slower than
+    # the flow's nominal rules did, so paths within that margin get larger
+    # gates, without new buffers
+    set eco_setup_margin 0.5
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -repair_tns 100 -max_passes $repair_timing_passes
   }
   default {
     error "unknown ECO check $check"
