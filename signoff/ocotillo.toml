@@ -111,13 +111,6 @@ reason = "lockup latches where a scan chain changes clock domain or clock edge"
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The bypass takes rst_n straight to the flops in test, with rst_n static
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds rst_n high for the whole test session"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
