@@ -20,6 +20,7 @@ trial placement, first RTL     none     detailed placement   -14.530     -16,180
 placement, pipelined RTL       c3879a7  detailed placement   -0.727      -6.653      -0.516      -         -      777,260         51.6%
 first full pass                aa87815  GDS, signoff         -0.947      -8.282      -0.883      1         0/26   897,177         56.6%
 second full pass               5fdacd3  GDS, signoff         0.000       0.000       0.054       0         0/0    914,590         53.4%
+closure pass                   25e129d  GDS, signoff         0.000       0.000       0.063       0         0/0    915,468         53.5%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -31,5 +32,10 @@ The records below give the cause and the fix for each.
   every class of violation that sign-off found on it.
 - ``second_pass.rst``: the die at the frozen outline, with the fix for each
   class of the first pass and the sign-off figures of the full run.
-- ``signoff.csv``: the main figures of that run, written by
+- ``closure.rst``: the closure pass, with the fix of each open class of the
+  second pass, the clock tree per clock, corner and mode, the worst paths and
+  the items left open.
+- ``signoff.csv``: the main figures of the closure pass, written by
   ``signoff run --record``.
+- ``routed.png`` and ``congestion.png``: the closure pass's layout and the
+  congestion map of its global route.

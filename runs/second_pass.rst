@@ -115,7 +115,10 @@ one logic net) and 2 capacitance pins (71.1 fF) at slow, none at typical or
 fast, with setup and hold still met.
 
 The clk register skew stays above the project's 0.30 ns bound, because the free
-branches alone spread by 0.30 ns at the slow corner.
+branches alone spread by 0.30 ns at the slow corner. These clock-tree figures
+were read without wire parasitics, since ``extract_parasitics`` leaves the
+timer unannotated until its SPEF is read back. Read again with them, the skew
+is 0.483 ns at slow and 0.314 ns at fast (closure record).
 
 The fill follows the kit's deck values for metal fill width and spacing (1.0 um
 and 0.42 um). The kit's rule table gives 2.0 um and 0.6 um for the same rules,

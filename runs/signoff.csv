@@ -2,16 +2,16 @@ name,figure,value
 ocotillo,bench_bist_cycles,2584
 ocotillo,bench_link_load_pct,23.3
 ocotillo,bench_sample_cycles,112
-ocotillo,cell_area_um2,914590
+ocotillo,cell_area_um2,915468
 ocotillo,core_area_um2,2.59861e+06
 ocotillo,die_area_um2,5.44756e+06
-ocotillo,excepted_endpoints,6564
+ocotillo,excepted_endpoints,160
 ocotillo,exceptions,15
-ocotillo,hold_slack_ns,0.054373
+ocotillo,hold_slack_ns,0.06282
 ocotillo,max_delays_ns,7.44048
 ocotillo,period_ns,7.44048
-ocotillo,power_mw,38.4573
+ocotillo,power_mw,38.8164
 ocotillo,setup_slack_ns,0
 ocotillo,synth_cells,40853
-ocotillo,timed_endpoints,57299
-ocotillo,wire_length_um,2.4769e+06
+ocotillo,timed_endpoints,54322
+ocotillo,wire_length_um,2.54177e+06

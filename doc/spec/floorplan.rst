@@ -143,6 +143,8 @@ The ten link pads sit between the three east supply pads beside the band stack
 and the three beside the keep-out. ``refclk`` is the ninth pad of the west side,
 at its middle, and the clk tree starts there.
 
+.. include:: pad_table.rst
+
 10.8 Size
 ---------
 

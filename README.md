@@ -11,10 +11,11 @@ with March C- BIST, full scan in four chains and a 64-pad ring.
 
 <img src="runs/routed.png" width="400" alt="Routed Ocotillo-DFE die">
 
-The design is **not signed off**. The second full pass closes timing in every
-mode and corner, and sign-off passes every check but one on it: 58 slew and 8
-capacitance misses at the slow corner, mostly on SRAM pins, stay open. The
-project's own clk skew bound is also missed.
+The design is **not signed off**. In the closure pass every sign-off check
+passes except `electrical`, where 9 slew pins and 1 capacitance pin at the slow
+corner stay over their limits on long nets that the flow's own extraction reads
+under them. The project's own clock-tree check also fails at the fast corner
+(0.239 ns of clk register skew against the derived 0.17 ns bound).
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
@@ -22,74 +23,92 @@ reason from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that measured it.
+The table gives each target of the specification against the figure of the
+closure pass, a `make signoff` from a clean clone at commit 25e129d (see
+`runs/closure.rst` for how the clone took the last commits), unless the run
+column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design | `make signoff`, second pass |
-| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.054 ns (fast); flag outputs 1.03 ns at slow | second pass |
+| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design; worst path between two flops 0.272 ns in func and bist at slow (sign-off's report) and 19.5 ns at the 40 ns shift period (`make corner-reports`) | closure pass |
+| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.063 ns (fast) | closure pass |
 | Throughput | at most 112 clk cycles per sample and phase | 112 | bench `test=workload` |
 | Link load | 20 to 30% | 23.3% | bench `test=workload` |
-| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles, per-macro fail bits shown | bench `test=bist` runs |
-| Size | about 32,000 cells | 40,809 logic cells, `NOTCH_SECTIONS` = 4 (open) | second pass |
-| Utilization | 53% of the whole core | 53.42% on the routed layout | `make check-utilization`, second pass |
-| Die | square, outline fixed at RTL freeze | 2,334 um square (5,447,556 um2), core 1,613.76 x 1,610.28 um, frozen | `make floorplan` from the frozen RTL |
-| Keep-out | 250 x 250 um northeast, empty | empty on every layer | `make check-floorplan`; fill script check, second pass |
-| Scan | four chains within 2% | 1,619, 1,619, 1,619 and 1,618 flops, each shifts a pattern intact | `make check-scan-shift`, second pass |
-| IR drop | 3% per rail | 0.30% (3.61 mV) | second pass |
-| Power | estimate from the workload activity | 38.5 mW, of which 14.5 mW clock and 13.5 mW pads | second pass |
-| Electromigration | within the LEF limits | every layer within its DC limit | `make check-em`, second pass |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | met: 943 pairs, closest 5.00 um | `make check-tm2`, second pass |
-| Slew, capacitance | Liberty and SDC limits | 58 slew and 8 capacitance misses at slow (open) | second pass |
-| Antenna | technology LEF rules | clean | second pass |
-| DRC | no marker | clean, density included | second pass |
-| LVS | clean | clean | second pass |
+| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the routed netlist 2,581 cycles from the end of the start packet, each macro's stuck bit in its own fail bit | bench `test=bist`; `make bist-netlist`, closure pass |
+| Size | 40,809 logic cells at RTL freeze (specification section 10.8), first estimated at about 32,000 | 40,809 logic cells, `NOTCH_SECTIONS` = 4 | `make synth` |
+| Utilization | 52 to 54% of the whole core | 53.45% on the routed layout | `make check-utilization`, closure pass |
+| Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 (`die_area_um2` goal met) | closure pass |
+| Keep-out | 250 x 250 um northeast, empty | empty on every layer | `make check-floorplan`; fill script check |
+| Scan | four chains within 2% | 1,619, 1,619, 1,619 and 1,618 flops, each shifts a pattern intact | `make check-scan-shift`, closure pass |
+| IR drop | 3% per rail | 0.26% on VDD (3.08 mV), 0.16% on VSS | closure pass |
+| Power | estimate from the workload activity | 38.8 mW, of which 14.9 mW clock | closure pass |
+| Electromigration | within the LEF limits | every layer within its DC limit (Metal1 at 25% the most) | `make check-em`, closure pass |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | met: 943 pairs, none closer than 5.0 um | `make check-tm2`, closure pass |
+| Slew, capacitance, fanout | Liberty and SDC limits | 9 slew pins and 1 capacitance pin over at slow (open), none at fast or typical | closure pass |
+| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | 0.377 ns at slow, 0.239 ns at fast (open) | `make check-clock-tree`, closure pass |
+| Antenna | technology LEF rules | clean | closure pass |
+| DRC | no marker | clean, density included, with the fill at 2.0 um width and 0.6 um space | closure pass |
+| LVS | clean | clean | closure pass |
 
 The bench figures come from `signoff run signoff/ocotillo.toml --only design,bench`
-on commit b1e84f0 and later. The second-pass figures come from the full
-`signoff run` on the database of commit 5fdacd3's flow (27 checks passed,
-electrical open, exceptions then failing on a false path that matched no
-path, which was removed and the timing checks run again), and from
-`make own-checks` on the same database. `runs/second_pass.rst` records the
-run.
+on commit b1e84f0 and later. The closure pass figures come from its full
+`signoff run --record` (`runs/signoff.csv`) and from `make own-checks` on the
+same database. `runs/closure.rst` records the run.
 
-Verification on the RTL and the netlists from that run is summarized below.
+Verification on the RTL and the netlists of that run is summarized below.
 
 | Check | Result |
 |---|---|
 | bench, ten runs | all pass, about 33 s of simulation |
 | coverage | lines and branches above 90% |
-| mutants | 28 of 30 caught over all modules, 20 of 20 in control logic |
+| mutants | 28 of 30 caught over all modules, 20 of 20 in control logic; the two survivors proven unobservable (below) |
 | gate-level bench (`signoff` gatesim) | all 20 runs pass on the synthesized and the routed netlist, BIST included |
-| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 98 of 20,948 compare points rest on 20,000 random cycles, not a proof |
-| four-state reset simulation | no control output unknown after a 160 ns reset, on the synthesized and the routed netlist |
+| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; all 6,475 registers' next states, clocks and resets, 17 outputs and 1,476 macro inputs proved equal to the synthesized netlist |
+| four-state reset simulation | no control output unknown after a 160 ns reset (0 of 13), on the synthesized and the routed netlist |
+| BIST on the routed netlist | clean run and one run per macro with a stuck bit pass, and clean runs with SDF at slow and fast (`make bist-netlist`, `make bist-netlist-sdf`) |
 
-Two mutants survive. One leaves `u_mbist.status_valid` without a reset. It
-cannot be seen with a reset of the specified length, because the flop loads 0
-on the first clk edge inside the reset while the framer that reads it is still
-held. The other leaves `u_delay_a_collar.data_q` without a reset. That flop
-only feeds the BIST write data of its macro, and it is loaded from the
-controller on the same gated clock edge as the write enable, so no write can
-use its reset value. Both arguments are read from the RTL and are not proven
-by a tool, and neither mutant has a test that kills it.
+Two mutants survive sign-off's mutation check, and formal proofs in `formal/`
+(`make formal-mutants`) show that neither can be seen. Each proof drives the
+original RTL and a copy with the one lost reset from the same inputs. The copy
+is made by `formal/mutate.py`, which ties the flop's reset inactive as the
+mutant does. The pin reset is held for the first 21 clk edges and is free
+afterwards, and it reaches the units through the clk reset synchronizer of the
+func and bist modes. Registers without a reset start alike in both copies, and
+the mutated flop starts at any value. For `u_mbist.status_valid` the
+controller's own output differs early in the reset, so the proof takes the
+controller with the framer and shows that all their outputs stay equal. The
+framer's status bits can load during the reset, but they are only sent in a
+status packet, and the pulse that starts such a packet reloads them. For
+`u_delay_a_collar.data_q` the proof shows that the collar's enables, address
+and fail bit stay equal, and that its write data is equal whenever the write
+enable is high, which is the only time the macro's model samples
+`A_BIST_DIN`. SymbiYosys with the smtbmc engine (Yices) proves both by
+k-induction at depth 4, with invariants that equate the two copies' state, in
+about 4 s and 1 s. A cover in each proof reaches normal operation after the
+reset, and `make formal-mutants-fault` shows that the same flow finds a
+counterexample for a status flop held through the reset and for a collar fail
+bit without a reset. The macro itself, test mode with its reset bypass, and the
+kit clock gate (modelled as a latch and an AND gate) are not proven.
 
 ## What is closed and open
 
 Closed: the specification, the reference model, the RTL of every unit (frozen),
-the self-checking bench, line and branch coverage, the constraints of the three
-modes, and a flow from RTL to GDS with the pad ring, macros, keep-out, power
-grid, four scan chains, balanced clock trees, repair in every mode and corner,
-routing, a routed-database ECO, seal ring and fill. Sign-off passes timing,
-routing, antennas, DRC, LVS, IR drop, equivalence, crossings and the gate-level
-bench on it.
+the self-checking bench, line and branch coverage, the surviving mutants, the
+constraints of the three modes, and a flow from RTL to GDS with the pad ring,
+macros and their interface cells, keep-out, power grid, four scan chains,
+balanced clock trees, repair in every mode and corner, routing, two
+routed-database ECO rounds, seal ring and fill. Sign-off passes timing, routing,
+antennas, DRC, LVS, IR drop, equivalence, crossings and the gate-level bench on
+it.
 
-Open items stand in `signoff/pending`, a row each: slew and capacitance at the
-slow corner (SRAM data and address inputs, SRAM outputs with far read
-registers, the `test_mode` pad), the cell count (40,809 against about 32,000
-at the smallest accepted notch count) and the clk register-tree skew against
-the project's own 0.30 ns bound. `runs/second_pass.rst` gives the cause of
-each and what it needs.
+Open items stand in `signoff/pending`, a row each: 9 slew pins and 1
+capacitance pin at the slow corner, and the clk register skew at the fast
+corner. `runs/closure.rst` gives the cause of each and what was tried.
+
+Earlier routed figures of the clock-tree check, reports and timing views were
+taken without wire parasitics, because `extract_parasitics` leaves the timer
+unannotated until its SPEF is read back. The second pass's clk skew was
+therefore 0.483 ns at slow, not the 0.350 ns recorded then.
 
 ## Building
 
@@ -100,11 +119,15 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan checks |
+| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, and the mutant proofs |
 | `make synth` | flat synthesis to `build/synth/ocotillo.v` with the cell count |
 | `make place` | floorplan, power grid, scan flops and placement to `build/flow/4_place.odb` |
 | `make gds` | scan stitching, clock trees, repair, routing, the routed-database ECO, final database and GDS with seal ring and fill |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, clock tree, utilization, electromigration, TopMetal2 spacing |
+| `make formal-mutants` | formal proofs that the two surviving mutants cannot be seen, and `formal-mutants-fault` on bad inputs |
+| `make bist-netlist` | memory BIST on the routed netlist, clean and with a stuck bit in each macro; `bist-netlist-sdf` adds SDF runs |
+| `make pad-table` | the pad order table from the final database |
+| `make corner-reports` | timing reports of the final database, each mode at each corner |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole chip from a clean checkout, then `signoff` on every check and the project's own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
