@@ -118,7 +118,13 @@ $(FLOW_DIR)/8_clock.odb: $(FLOW_DIR)/8_eco.odb flow/extract.tcl flow/eco.tcl $(F
 	$(call timed,8_extract_eco,FLOW_CORNER=slow EXTRACT_STAGE=8_eco $(OPENROAD) flow/extract.tcl)
 	$(call timed,8_clock,FLOW_CORNER=slow ECO_CHECK=clock ECO_FROM=8_eco ECO_TO=8_clock $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_clock.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+# A last round on heavier wires keeps a margin under sign-off's slew and
+# capacitance limits, and moves the late clock branches up the tree
+$(FLOW_DIR)/8_margin.odb: $(FLOW_DIR)/8_clock.odb flow/extract_margin.tcl flow/eco_margin.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,8_extract_clock,FLOW_CORNER=slow EXTRACT_STAGE=8_clock $(OPENROAD) flow/extract_margin.tcl)
+	$(call timed,8_margin,FLOW_CORNER=slow ECO_FROM=8_clock ECO_TO=8_margin $(OPENROAD) flow/eco_margin.tcl)
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_margin.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,9_final,$(OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py
@@ -242,19 +248,22 @@ VIEWS_DIR := build/views
 
 views: $(FLOW_DIR)/9_final.gds
 	@mkdir -p $(VIEWS_DIR)
-	$(call timed,views_slow,FLOW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call timed,views_fast,FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
-	$(call timed,views_typ,FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call timed,views_slow,FLOW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call timed,views_fast,FLOW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call timed,views_typ,FLOW_CORNER=typ VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call timed,views_bist,FLOW_CORNER=typ VIEWS_MODE=bist VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call timed,views_shift,FLOW_CORNER=typ VIEWS_MODE=shift VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
 	cp $(FLOW_DIR)/9_final.gds $(VIEWS_DIR)/ocotillo.gds
-	cp constraints/ocotillo.sdc constraints/ocotillo_func.sdc constraints/ocotillo_bist.sdc \
-	  constraints/ocotillo_shift.sdc $(VIEWS_DIR)/
+	rm -f $(VIEWS_DIR)/ocotillo.sdc
 
-# The whole chip from a clean checkout, then signoff and the project's checks
+# The whole chip from a clean checkout, then signoff and the project's checks.
+# RELEASE=1 applies the release bars, under which any open item fails.
 signoff: views
-	signoff run signoff/ocotillo.toml -j 8 --record --out build/signoff/full
+	signoff run signoff/ocotillo.toml -j 8 --record $(if $(RELEASE),--release) --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks EM_IR_DIR=build/signoff/full/ir
 
 # Project checks that signoff does not make
 include checks/checks.mk
 include formal/formal.mk
 include checks/bist_netlist.mk
+include checks/views.mk

@@ -194,3 +194,55 @@ RUN written while zeroing                    clearing RUN stops the start, and s
                                              restarts the zeroing from word 0
 inbound packet and the hclk reset            a packet in flight when the reset ends is ignored
 ===========================================  ===========================================================
+
+7. Outputs in test and BIST modes
+=================================
+
+In test mode (``test_mode`` = 1) the test clock muxes put ``refclk`` on
+``adc_clk``, ``link_clk`` and the host clock, so ``hclk`` is ignored, and both
+domain resets follow ``rst_n``, which the tester holds high. A shift cycle has
+``scan_en`` = 1. A capture cycle has ``scan_en`` = 0, and every flop then takes
+its functional next state on ``refclk``. Every output is timed as data against
+the rising edge of ``refclk`` in this mode and is valid at most 30 ns after it
+at the 40 ns shift period.
+
+A BIST run is taken in functional mode (``test_mode`` = 0, ``scan_en`` = 0). It
+begins with the host's write of ``CONTROL.BIST_START`` and ends with the status
+packet. The behaviour of each output is given below.
+
+==================  ================================  ================================  ==========================================
+Pin                 Shift (``scan_en`` = 1)           Capture (``scan_en`` = 0)         BIST run
+==================  ================================  ================================  ==========================================
+lclk                the bit of the ``lclk`` retiming  ``refclk`` divided by 2,          67.2 MHz, as in normal operation
+                    flop, which is in a chain. It     changing at every falling edge
+                    changes after falling edges of    of ``refclk``. It is not
+                    ``refclk`` and is not a clock     replaced by ``refclk``
+adc_sclk            ``refclk``                        ``refclk``                        19.2 MHz, as in normal operation
+adc_conv            the bit of its port register in   the next state of the conversion  high for one period in 16, as in normal
+                    a chain                           counter at each rising edge of    operation. The ADC port runs on through
+                                                      ``refclk``                        the datapath reset and the run
+ldata[7:0], lvalid  the bits of the outbound port     the framer's byte register,       the packet in flight is finished, and no
+                    registers in a chain              taken at each rising edge of      packet starts until the 16-cycle datapath
+                                                      ``refclk``                        reset has ended. During the run only read
+                                                                                        responses are sent, and one status packet
+                                                                                        follows the end of the run. ``lvalid`` is
+                                                                                        low and ``ldata`` 0x00 between packets
+detect[2:0]         the bits of the flag port         the held flag levels, taken at    held at their level from before the start.
+                    registers in a chain              each rising edge of ``refclk``    The datapath is held, so no detection sets
+                                                                                        them, and only ``DETECT_FLAGS`` or
+                                                                                        ``rst_n`` clears them
+bist_done           as ``detect``                     as ``detect``                     falls 2 to 8 ``refclk`` periods after the
+                                                                                        start pulse, rises at the end of the run
+                                                                                        and stays high until the next start
+bist_fail           as ``detect``                     as ``detect``                     low from the start of the run, when the
+                                                                                        collars clear their fail bits. It rises at
+                                                                                        the first failing compare and stays high,
+                                                                                        and is final once ``bist_done`` is high
+scan_out[3:0]       the last flop of chains 0 to 3,   the last flop of each chain       low. Each pin is gated with ``test_mode``,
+                    read before the next rising edge  after its capture                 so it is low in every functional mode
+                    of ``refclk``
+==================  ================================  ================================  ==========================================
+
+No test clock mux stands at the ``lclk`` pad. The ``lclk`` retiming flop and
+the divider ahead of it run on ``refclk`` in every mode, so ``lclk`` runs at
+half the ``refclk`` rate in capture, from a phase that the shifted pattern sets.

@@ -316,10 +316,11 @@ inbound FIFO    reset only by ``rst_n``, on both sides, asynchronously
 datapath reset  section 6.2
 ==============  ===================================================================
 
-The minimum ``rst_n`` pulse is 160 ns. That is eight ``hclk`` periods, which covers
-the two-stage synchronizers of the slowest clock that must see edges during the
-reset (``hclk``, 40 ns) with margin, and more than 21 ``clk`` cycles. No port
-accepts a transfer while the logic behind it is in reset.
+The minimum ``rst_n`` pulse is 160 ns. Both synchronizers clear asynchronously,
+so the reset itself needs no clock edge, and the pulse is set by the reset
+checks. It spans eight ``hclk`` periods (20 ns) and more than 21 ``clk``
+cycles, the reset length that the mutant proofs assume. No port accepts a
+transfer while the logic behind it is in reset.
 
 6.4 Filter-bank history writes
 ------------------------------
@@ -352,8 +353,8 @@ the ``lclk`` retiming flop included, and no chain ends on the first stage of a
 synchronizer. The small domains (``hclk``, ``adc_clk``, ``link_clk``) lead the
 chains. A lockup latch (``sg13g2_dllrq_1``) stands where a chain changes clock
 domain, open while the launching clock is low, and where it changes clock edge,
-open in the half period before capture. The first routed layout has chains of
-1,616, 1,616, 1,616 and 1,615 flops with five lockup latches. Clock gates are
+open in the half period before capture. The routed layout has chains of
+1,619, 1,619, 1,619 and 1,618 flops with five lockup latches. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with the test enable on
 ``scan_en``, at every register bank with a load enable of eight bits or more.
 

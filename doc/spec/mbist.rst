@@ -82,7 +82,8 @@ during a run, at the first failing compare, so it is read together with
 ``bist_done``. Both pads reach the pins through the ``adc_clk`` port registers
 of section 7.1.3.
 
-The RTL run on the kit's functional SRAM models gives the results below.
+The RTL bench runs on the project's behavioural SRAM models, which take a stuck
+bit by plusarg, and gives the results below.
 
 =========================================  ===============  ==============
 Run                                        Cycles           Fail bits
