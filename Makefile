@@ -124,7 +124,14 @@ $(FLOW_DIR)/8_margin.odb: $(FLOW_DIR)/8_clock.odb flow/extract_margin.tcl flow/e
 	$(call timed,8_extract_clock,FLOW_CORNER=slow EXTRACT_STAGE=8_clock $(OPENROAD) flow/extract_margin.tcl)
 	$(call timed,8_margin,FLOW_CORNER=slow ECO_FROM=8_clock ECO_TO=8_margin $(OPENROAD) flow/eco_margin.tcl)
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_margin.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+# The clk tree is balanced at the fast corner on the routed database, with the
+# slow corner's arrivals taken from a session of their own
+$(FLOW_DIR)/8_skew.odb: $(FLOW_DIR)/8_margin.odb flow/extract.tcl flow/clock_arrivals.tcl flow/eco_skew.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,8_extract_margin,FLOW_CORNER=slow EXTRACT_STAGE=8_margin $(OPENROAD) flow/extract.tcl)
+	$(call timed,8_arrivals,FLOW_CORNER=slow ARRIVAL_STAGE=8_margin $(OPENROAD) flow/clock_arrivals.tcl)
+	$(call timed,8_skew,FLOW_CORNER=fast ECO_FROM=8_margin ECO_TO=8_skew $(OPENROAD) flow/eco_skew.tcl)
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_skew.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,9_final,$(OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py

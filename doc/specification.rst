@@ -117,6 +117,16 @@ because sign-off times every path with the propagated clocks, and the OCV
 derates on the clock paths are likewise charged path by path, where hold
 repair covers them.
 
+The trees are built and balanced at the slow corner. Their wires keep their
+delay at the fast corner, where the cells speed up by about half, so the
+branches with the longest wires, the read registers in the pin channels of the
+delay-line stack, arrive last there. Two rounds on the routed layout correct
+this. The late gates and repeaters move one or two levels up the tree, and
+every branch that arrives early at the fast corner then gets a small buffer
+(``sg13g2_buf_1``) ahead of it, as long as the slow corner stays within
+0.40 ns. Macros keep their clock, so a leaf that clocks a macro delays only its
+registers.
+
 The clock-tree check reads the bounds from the table below.
 
 =======  ==============  ===========  ===========  ============

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 8_margin
+read_stage 8_skew
 set block [ord::get_db_block]
 
 global_connect
