@@ -264,10 +264,14 @@ views: $(FLOW_DIR)/9_final.gds
 	rm -f $(VIEWS_DIR)/ocotillo.sdc
 
 # The whole chip from a clean checkout, then signoff and the project's checks.
-# RELEASE=1 applies the release bars, under which any open item fails.
+# A plain run writes its figures to runs/signoff.csv. RELEASE=1 applies the
+# release bars, under which any open item fails, and compares the figures
+# with that record, so it runs once the record is committed.
+SIGNOFF_OUT := build/signoff/$(if $(RELEASE),release,full)
+
 signoff: views
-	signoff run signoff/ocotillo.toml -j 8 --record $(if $(RELEASE),--release) --out build/signoff/full
-	$(MAKE) --no-print-directory own-checks EM_IR_DIR=build/signoff/full/ir
+	signoff run signoff/ocotillo.toml -j 8 $(if $(RELEASE),--release,--record) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir
 
 # Project checks that signoff does not make
 include checks/checks.mk

@@ -367,23 +367,45 @@ Bit  Macro       Words
 7. Hand-off views
 =================
 
-``make views`` writes the views below into ``build/views`` from the routed
-database. They are not committed.
+``make views`` writes the views below into ``build/views`` from the final
+database, each from the source and at the corner given. They are not
+committed. ``make views-check`` then reads each view once with the tool that
+consumes it and writes ``build/views/readback.txt``.
 
-================================  ===========================================================
-File                              Content
-================================  ===========================================================
-ocotillo.gds                      layout with seal ring and fill
-ocotillo.lef                      abstract of the die with its pad terminals
-ocotillo_slow_1p08V_125C.lib      timing model at the slow corner, and likewise fast and typ
-ocotillo.v                        routed netlist
-ocotillo.spef                     parasitics from the kit's nominal extraction rules
-ocotillo*.sdc                     constraints of the functional, BIST and shift modes
-================================  ===========================================================
+================================  ==============================================  ============================================
+File                              Content and source                              Read back by
+================================  ==============================================  ============================================
+ocotillo.gds                      layout with seal ring and fill, streamed from   KLayout: one top cell ``ocotillo``, bounding
+                                  the final DEF with the kit's cell layouts       box equal to the 2,334 um die
+ocotillo.lef                      abstract of the die (``write_abstract_lef``),   OpenROAD ``read_lef`` after the kit's
+                                  signal pins on Metal5, supplies on TopMetal2    technology LEF: size and pin count
+ocotillo_slow_1p08V_125C.lib      timing model (``write_timing_model``) at the    OpenSTA ``read_liberty``: cell, pins and
+ocotillo_typ_1p20V_25C.lib        slow, typical and fast corners, one corner a    arcs, and setup values that shrink from
+ocotillo_fast_1p32V_m40C.lib      session, on the nominal SPEF                    slow to fast
+ocotillo.v                        final netlist with every physical cell          OpenSTA with the SPEF and each mode's SDC
+ocotillo_logic.v                  final netlist without fill, decap, antenna      OpenSTA ``link_design`` at the slow corner
+                                  diodes, pad fillers, corners and bond pads
+ocotillo.spef                     parasitics from the kit's nominal extraction    OpenSTA ``read_spef`` on ``ocotillo.v``
+                                  rules
+ocotillo_func.sdc                 constraints of each mode, written back by       OpenSTA in a clean session, timed against
+ocotillo_bist.sdc                 OpenSTA, so that each file stands alone         the project's constraints, which must give
+ocotillo_shift.sdc                                                                the same clocks, exceptions and slacks
+================================  ==============================================  ============================================
 
-The kit's extraction rules hold one nominal model, so the SPEF is the same at
-every corner. Sign-off extracts its own parasitics with the minimum and maximum
-RC of each corner.
+The views leave out the following.
+
+- The kit's extraction rules hold one nominal model, so the SPEF is the same at
+  every corner. Sign-off extracts its own parasitics for each corner, with 12%
+  more wire capacitance at the slow corner and 12% less at the fast one.
+- The timing models are those of a whole chip. The outputs are timed against
+  the clocks that the chip drives out (``adc_sclk``, ``lclk``), so the models
+  hold no clock-to-output arc for them, and most interface pins carry no arc.
+  The models serve to check the input budgets at ``hclk`` and ``refclk``. The
+  port timing of section 4.2 is the reference for the board.
+- The supply pins of the abstract and the timing models are plain pins, not
+  power pins.
+- The antenna diodes appear in the SPEF, so timing with the SPEF uses
+  ``ocotillo.v``.
 
 8. Known limits
 ===============

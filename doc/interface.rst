@@ -172,18 +172,18 @@ given below.
 ===========================================  ===========================================================
 Case                                         Outcome
 ===========================================  ===========================================================
-host write and hardware update of one        the host write wins. A counter cleared in the cycle of an
-register in the same cycle                   event reads 0 afterwards, and that event is not counted
-host coefficient access and the filter-bank  the access is served in a port cycle that the MAC leaves
-MAC                                          free, within 3 cycles, and never stalls the MAC. The MAC
+host write and hardware update, same cycle   the host write wins. A counter cleared in the cycle of an
+                                             event reads 0 afterwards, and that event is not counted
+coefficient access and the filter-bank MAC   the access is served in a port cycle that the MAC leaves
+                                             free, within 3 cycles, and never stalls the MAC. The MAC
                                              holds each coefficient in its own register, so the three
                                              phases of one tap always use the same word. A write during
                                              the MAC window is used in that frame only if it lands
                                              before the MAC reads that word, so the order of a write
                                              and the frame in progress is free. Load coefficients
                                              before setting RUN
-datapath reset or BIST start and a packet    the reset or start waits until the framer is between
-in flight                                    packets, so the packet is finished with its CRC
+datapath reset or BIST start in a packet     the reset or start waits until the framer is between
+                                             packets, so the packet is finished with its CRC
 reads and a full response queue              the read is dropped and counted in ``RESPONSE_DROPS``
 BIST and functional accesses                 during BIST the datapath is held and the run bit is clear.
                                              Coefficient reads and writes are refused and counted in
