@@ -13,19 +13,19 @@ source-synchronous link, and is configured by the host over a 4-bit inbound
 link. One 134.4 MHz reference clock (``refclk``) runs the whole chip. The pins,
 packets and registers are given in the interface specification.
 
-The figures below come from the closure pass, the last build of the chip from
-RTL to GDS with a full sign-off run. The chip is not signed off (section 8.1).
+The figures below come from the release pass, the build of release 1.0 that
+sign-off passed on every check (Release 1.0 Pass, section 4).
 
 ==================================  ============================================================
-Figure                              Closure pass
+Figure                              Release pass
 ==================================  ============================================================
 clock                               134.4 MHz, setup and hold met in the functional, BIST and
                                     shift modes at every corner
-worst setup slack between flops     0.272 ns (slow corner)
-worst hold slack                    0.063 ns (fast corner)
-power, workload activity            38.8 mW, of which 14.9 mW in the clock network (estimate,
+worst setup slack between flops     0.239 ns (slow corner)
+worst hold slack                    0.034 ns (fast corner)
+power, workload activity            39.2 mW, of which 15.2 mW in the clock network (estimate,
                                     section 8.6)
-static IR drop                      0.26% on VDD (3.08 mV), 0.16% on VSS
+static IR drop                      0.26% on VDD (3.10 mV)
 memory BIST                         2,581 ``refclk`` cycles from the end of the start packet
                                     (section 6.2)
 scan                                four chains of 1,619, 1,619, 1,619 and 1,618 flops
@@ -287,7 +287,7 @@ so the link never carries a cut packet.
 
 Scan is full and muxed, in the four chains below, and every flop of the chip
 is in one of them. A lockup latch stands where a chain changes clock domain or
-clock edge. The flop counts are those of the closure pass.
+clock edge. The flop counts are those of the release pass.
 
 =====  ===================  ====================  =====
 Chain  Input (pin)          Output (pin)          Flops
@@ -333,9 +333,8 @@ The start waits until the framer is between packets, then applies the
 16-cycle datapath reset and starts the controller, which runs 2,560 operations
 and raises ``bist_done`` 2,567 ``refclk`` cycles after its start pulse. From the
 ``refclk`` edge after the last nibble of the start packet to the rise of the
-``bist_done`` pin, a run took 2,581 cycles (19.2 us) on the routed netlist of
-the closure pass's first attempt and 2,584 cycles on the RTL bench of the
-closure pass. The count from the packet includes the inbound crossing and the
+``bist_done`` pin, a run took 2,581 cycles (19.2 us) on the release netlist
+and 2,584 cycles on the RTL bench. The count from the packet includes the inbound crossing and the
 flag retiming, which vary by a few cycles with the phase of ``hclk`` against
 ``refclk`` and of the run against ``adc_sclk``.
 
@@ -413,12 +412,10 @@ The views leave out the following.
 8.1 Sign-off status
 -------------------
 
-The closure pass ended with every sign-off check passing except the electrical
-one. At the slow corner 9 slew pins (worst 2.738 ns against 2.507 ns, on framer
-register inputs) and 1 capacitance pin (327.7 fF against 300 fF, on a hold
-delay cell) stay over their limits. The project's clock-tree check also fails
-at the fast corner, with 0.239 ns of clk register skew against a bound of
-0.17 ns. The chip is therefore not signed off (Closure Pass, section 5).
+Release 1.0 passed every sign-off check and every check of the project's own
+(Release 1.0 Pass, section 4). The fast-corner hold margin is 0.034 ns, and
+the clk register skew is 0.393 ns at the slow corner against a bound of
+0.45 ns and 0.138 ns at the fast corner against 0.17 ns.
 
 8.2 CENELEC-A guard
 -------------------
@@ -446,19 +443,19 @@ kit clock gate are outside the proofs.
 8.4 Equivalence
 ---------------
 
-In the closure pass the equivalence check of the RTL against the routed
-netlist proved every compare point with ``scan_en`` held at 0, so no point was
-left to simulation (Closure Pass, section 3). The second pass had left 98 of
-20,948 points to random simulation. The scan paths that ``scan_en`` selects are
-outside the check and rest on the shift simulation of every chain.
+In the release pass the equivalence check of the RTL against the routed
+netlist passed with ``scan_en`` held at 0, but 98 of 20,948 compare points,
+bits of ``u_fft16.partial_high`` among them, rest on 20,000 random cycles and
+not on a proof (Release 1.0 Pass, section 4). The closure pass had proved every
+point on its own netlist. The scan paths that ``scan_en`` selects are outside
+the check and rest on the shift simulation of every chain.
 
 8.5 BIST on the final netlist
 -----------------------------
 
-The memory BIST ran on the routed netlist of the closure pass's first attempt,
-clean and with a stuck bit in each macro, and clean with SDF at the slow and
-fast corners. It was not run again on the final netlist, whose second ECO
-round changed 8 gate sizes and 14 clock buffers (Closure Pass, section 3).
+The memory BIST ran on the release netlist, clean and with a stuck bit in
+each macro, and clean with SDF at the slow and fast corners. Every run passed
+(Release 1.0 Pass, section 5).
 
 8.6 Figures that rest on SRAM models
 ------------------------------------
@@ -466,7 +463,7 @@ round changed 8 gate sizes and 14 clock buffers (Closure Pass, section 3).
 The figures below rest on models of the SRAM macros rather than on
 measurement.
 
-- Power (38.8 mW) is an estimate from the workload activity, with the macros
+- Power (39.2 mW) is an estimate from the workload activity, with the macros
   modelled by the kit's Liberty views.
 - The BIST length (2,581 and 2,584 cycles) is an estimate from simulation
   with the project's behavioural SRAM models. The controller alone fixes 2,567

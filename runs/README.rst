@@ -21,6 +21,7 @@ placement, pipelined RTL       c3879a7  detailed placement   -0.727      -6.653 
 first full pass                aa87815  GDS, signoff         -0.947      -8.282      -0.883      1         0/26   897,177         56.6%
 second full pass               5fdacd3  GDS, signoff         0.000       0.000       0.054       0         0/0    914,590         53.4%
 closure pass                   25e129d  GDS, signoff         0.000       0.000       0.063       0         0/0    915,468         53.5%
+release pass, record run       3989775  GDS, signoff         0.000       0.000       0.034       0         0/0    916,983         53.5%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -35,7 +36,12 @@ The records below give the cause and the fix for each.
 - ``closure.rst``: the closure pass, with the fix of each open class of the
   second pass, the clock tree per clock, corner and mode, the worst paths and
   the items left open.
-- ``signoff.csv``: the main figures of the closure pass, written by
+- ``release.rst``: the release 1.0 pass, with the two routed rounds that
+  closed slew, capacitance and the fast corner's clock skew, the sign-off
+  figures, the BIST on the release netlist, the read-back of the views and the
+  release run.
+- ``signoff.csv``: the main figures of the release pass, written by
   ``signoff run --record``.
-- ``routed.png`` and ``congestion.png``: the closure pass's layout and the
-  congestion map of its global route.
+- ``routed.png``: the release pass's layout. ``congestion.png``: the
+  congestion map of the closure pass's global route, which the release pass
+  kept.

@@ -11,11 +11,12 @@ with March C- BIST, full scan in four chains and a 64-pad ring.
 
 <img src="runs/routed.png" width="400" alt="Routed Ocotillo-DFE die">
 
-The design is **not signed off**. In the closure pass every sign-off check
-passes except `electrical`, where 9 slew pins and 1 capacitance pin at the slow
-corner stay over their limits on long nets that the flow's own extraction reads
-under them. The project's own clock-tree check also fails at the fast corner
-(0.239 ns of clk register skew against the derived 0.17 ns bound).
+Release 1.0 is the commit that brings this README and the record below. The
+record run (`make signoff`) ended with **SIGNOFF PASS** on all 29 sign-off
+checks, and every check of the project's own passes, the clk register skew at
+both corners included. The release run (`make signoff RELEASE=1`) on the
+release commit applies the release bars and compares the figures with the
+record, and `runs/release.rst` gives its verdict.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
@@ -24,48 +25,48 @@ reason from a report, a review finding or a failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-closure pass, a `make signoff` from a clean clone at commit 25e129d (see
-`runs/closure.rst` for how the clone took the last commits), unless the run
-column names another.
+release pass, whose record run is a `make signoff` in a clean clone of commit
+3989775 (`runs/release.rst` says how its build folder took the earlier stages),
+unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design; worst path between two flops 0.272 ns in func and bist at slow (sign-off's report) and 19.5 ns at the 40 ns shift period (`make corner-reports`) | closure pass |
-| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.063 ns (fast) | closure pass |
-| Throughput | at most 112 clk cycles per sample and phase | 112 | bench `test=workload` |
-| Link load | 20 to 30% | 23.3% | bench `test=workload` |
-| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the routed netlist 2,581 cycles from the end of the start packet, each macro's stuck bit in its own fail bit | bench `test=bist`; `make bist-netlist`, closure pass |
-| Size | 40,809 logic cells at RTL freeze (specification section 10.8), first estimated at about 32,000 | 40,809 logic cells, `NOTCH_SECTIONS` = 4 | `make synth` |
-| Utilization | 52 to 54% of the whole core | 53.45% on the routed layout | `make check-utilization`, closure pass |
-| Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 (`die_area_um2` goal met) | closure pass |
+| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design; worst path between two flops 0.239 ns in func and bist at slow (sign-off's report) and 19.5 ns at the 40 ns shift period (`make corner-reports`) | release pass |
+| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.034 ns (fast) | release pass |
+| Throughput | at most 112 clk cycles per sample and phase | 112 | bench `test=workload`, release pass |
+| Link load | 20 to 30% | 23.3% | bench `test=workload`, release pass |
+| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the release netlist 2,581 cycles from the end of the start packet, each macro's stuck bit in its own fail bit, clean runs with SDF at slow and fast (estimate on the project's SRAM models) | bench `test=bist`; `make bist-netlist`, release pass |
+| Size | 40,809 logic cells at RTL freeze (specification section 10.8), first estimated at about 32,000 | 40,809 logic cells, `NOTCH_SECTIONS` = 4 | release pass |
+| Utilization | 52 to 54% of the whole core | 53.51% on the routed layout | `make check-utilization`, release pass |
+| Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 (`die_area_um2` goal met) | release pass |
 | Keep-out | 250 x 250 um northeast, empty | empty on every layer | `make check-floorplan`; fill script check |
-| Scan | four chains within 2% | 1,619, 1,619, 1,619 and 1,618 flops, each shifts a pattern intact | `make check-scan-shift`, closure pass |
-| IR drop | 3% per rail | 0.26% on VDD (3.08 mV), 0.16% on VSS | closure pass |
-| Power | estimate from the workload activity | 38.8 mW, of which 14.9 mW clock | closure pass |
-| Electromigration | within the LEF limits | every layer within its DC limit (Metal1 at 25% the most) | `make check-em`, closure pass |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | met: 943 pairs, none closer than 5.0 um | `make check-tm2`, closure pass |
-| Slew, capacitance, fanout | Liberty and SDC limits | 9 slew pins and 1 capacitance pin over at slow (open), none at fast or typical | closure pass |
-| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | 0.377 ns at slow, 0.239 ns at fast (open) | `make check-clock-tree`, closure pass |
-| Antenna | technology LEF rules | clean | closure pass |
-| DRC | no marker | clean, density included, with the fill at 2.0 um width and 0.6 um space | closure pass |
-| LVS | clean | clean | closure pass |
+| Scan | four chains within 2% | 1,619, 1,619, 1,619 and 1,618 flops, each shifts a pattern intact | `make check-scan-shift`, release pass |
+| IR drop | 3% per rail | 0.26% on VDD (3.10 mV) | release pass |
+| Power | estimate from the workload activity | 39.2 mW, of which 15.2 mW clock (estimate, SRAMs from the kit's Liberty) | release pass |
+| Electromigration | within the LEF limits | every layer within its DC limit | `make check-em`, release pass |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | met: 943 pairs, none closer than 5.0 um | `make check-tm2`, release pass |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over at any corner | release pass |
+| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | 0.393 ns at slow, 0.138 ns at fast | `make check-clock-tree`, release pass |
+| Antenna | technology LEF rules | clean | release pass |
+| DRC | no marker | clean, density included, with the fill at 2.0 um width and 0.6 um space | release pass |
+| LVS | clean | clean | release pass |
+| Hand-off views | each read back by its consuming tool | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back | `make views-check`, release pass |
 
-The bench figures come from `signoff run signoff/ocotillo.toml --only design,bench`
-on commit b1e84f0 and later. The closure pass figures come from its full
-`signoff run --record` (`runs/signoff.csv`) and from `make own-checks` on the
-same database. `runs/closure.rst` records the run.
+The figures come from the record run's `signoff run --record`
+(`runs/signoff.csv`) and from `make own-checks`, `make bist-netlist` and
+`make views-check` on the same database. `runs/release.rst` records the pass.
 
 Verification on the RTL and the netlists of that run is summarized below.
 
 | Check | Result |
 |---|---|
-| bench, ten runs | all pass, about 33 s of simulation |
-| coverage | lines and branches above 90% |
+| bench, ten runs | all pass, about 20 s of simulation |
+| coverage | lines 98.2% and branches 98.0% |
 | mutants | 28 of 30 caught over all modules, 20 of 20 in control logic; the two survivors proven unobservable (below) |
 | gate-level bench (`signoff` gatesim) | all 20 runs pass on the synthesized and the routed netlist, BIST included |
-| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; all 6,475 registers' next states, clocks and resets, 17 outputs and 1,476 macro inputs proved equal to the synthesized netlist |
+| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 20,850 of 20,948 compare points proved and 98 (bits of `u_fft16.partial_high` among them) on 20,000 random cycles |
 | four-state reset simulation | no control output unknown after a 160 ns reset (0 of 13), on the synthesized and the routed netlist |
-| BIST on the routed netlist | clean run and one run per macro with a stuck bit pass, and clean runs with SDF at slow and fast (`make bist-netlist`, `make bist-netlist-sdf`) |
+| BIST on the routed netlist | clean run and one run per macro with a stuck bit pass, and clean runs with SDF at slow and fast |
 
 Two mutants survive sign-off's mutation check, and formal proofs in `formal/`
 (`make formal-mutants`) show that neither can be seen. Each proof drives the
@@ -96,19 +97,14 @@ Closed: the specification, the reference model, the RTL of every unit (frozen),
 the self-checking bench, line and branch coverage, the surviving mutants, the
 constraints of the three modes, and a flow from RTL to GDS with the pad ring,
 macros and their interface cells, keep-out, power grid, four scan chains,
-balanced clock trees, repair in every mode and corner, routing, two
-routed-database ECO rounds, seal ring and fill. Sign-off passes timing, routing,
-antennas, DRC, LVS, IR drop, equivalence, crossings and the gate-level bench on
-it.
+clock trees, repair in every mode and corner, routing, four routed-database
+ECO rounds, seal ring and fill, and the hand-off views with their read-back.
+`signoff/pending` is empty.
 
-Open items stand in `signoff/pending`, a row each: 9 slew pins and 1
-capacitance pin at the slow corner, and the clk register skew at the fast
-corner. `runs/closure.rst` gives the cause of each and what was tried.
-
-Earlier routed figures of the clock-tree check, reports and timing views were
-taken without wire parasitics, because `extract_parasitics` leaves the timer
-unannotated until its SPEF is read back. The second pass's clk skew was
-therefore 0.483 ns at slow, not the 0.350 ns recorded then.
+Open or left as estimates: 98 equivalence compare points rest on random
+simulation rather than a proof, the power and BIST figures rest on models of
+the SRAMs, and the CENELEC-A guard holds through about 5.9 dB of channel tilt
+(design review row S5). The integration notes list these limits.
 
 ## Building
 
@@ -122,14 +118,14 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, and the mutant proofs |
 | `make synth` | flat synthesis to `build/synth/ocotillo.v` with the cell count |
 | `make place` | floorplan, power grid, scan flops and placement to `build/flow/4_place.odb` |
-| `make gds` | scan stitching, clock trees, repair, routing, the routed-database ECO, final database and GDS with seal ring and fill |
+| `make gds` | scan stitching, clock trees, repair, routing, the four routed-database ECO rounds, final database and GDS with seal ring and fill |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, clock tree, utilization, electromigration, TopMetal2 spacing |
 | `make formal-mutants` | formal proofs that the two surviving mutants cannot be seen, and `formal-mutants-fault` on bad inputs |
 | `make bist-netlist` | memory BIST on the routed netlist, clean and with a stuck bit in each macro; `bist-netlist-sdf` adds SDF runs |
 | `make pad-table` | the pad order table from the final database |
 | `make corner-reports` | timing reports of the final database, each mode at each corner |
-| `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the whole chip from a clean checkout, then `signoff` on every check and the project's own checks |
+| `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF, stand-alone SDC per mode; `make views-check` reads each back |
+| `make signoff` | the whole chip from a clean checkout, then `signoff run --record` on every check and the project's own checks; `RELEASE=1` applies the release bars once the record is committed |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command is `make test`. It ends with a line `N passed, N failed`.
