@@ -85,7 +85,15 @@ uncertainty on every clock. Note that ``lclk`` is retimed on the falling edge of
 Both clocks must run when ``rst_n`` rises, because each clock domain leaves
 reset only on edges of its own clock (section 3.1).
 
-2.4 Connections
+2.4 Pad order
+-------------
+
+The pad order is frozen. The table below is generated from the final
+database and is the same as section 10.7 of the specification.
+
+.. include:: spec/pad_table.rst
+
+2.5 Connections
 ---------------
 
 The ADC connects on the west side. The three converters share ``adc_sclk`` and

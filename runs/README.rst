@@ -22,6 +22,7 @@ first full pass                aa87815  GDS, signoff         -0.947      -8.282 
 second full pass               5fdacd3  GDS, signoff         0.000       0.000       0.054       0         0/0    914,590         53.4%
 closure pass                   25e129d  GDS, signoff         0.000       0.000       0.063       0         0/0    915,468         53.5%
 release pass, record run       3989775  GDS, signoff         0.000       0.000       0.034       0         0/0    916,983         53.5%
+release run, release bars      6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.

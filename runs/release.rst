@@ -164,8 +164,9 @@ and leaves ``scan_out`` out, which the scan shift simulation covers.
 5. BIST and views
 =================
 
-The memory BIST ran on the release netlist (``make bist-netlist``,
-``bist-netlist-fault`` and ``bist-netlist-sdf``)::
+The memory BIST ran on the release netlist, ``9_final.v`` of the record run
+at commit 3989775 (``make bist-netlist``, ``bist-netlist-fault`` and
+``bist-netlist-sdf``)::
 
     clean         fail bits 000  (expected 000)  bist_fail 0  bist_done 1  cycles 2581  PASS
     u_hist_a:0    fail bits 001  (expected 001)  bist_fail 1  bist_done 1  cycles 2581  PASS
@@ -194,6 +195,10 @@ views-check`` read each one back (``build/views/readback.txt``)::
     PASS sdc_func  same constraints and timing as the project's ocotillo_func.sdc
     PASS views_check  every view read back
 
+``make pad-table`` on the release database wrote a table identical to the
+committed one in the specification's floorplan section, which the
+integration notes now include as well.
+
 The timing models hold no clock-to-output arc for the outputs, which are timed
 against the clocks that the chip drives out, so they serve only for the input
 budgets. The integration notes list this with the other limits of the views.
@@ -201,8 +206,19 @@ budgets. The integration notes list this with the other limits of the views.
 6. Release run
 ==============
 
-The release run's verdict is given in the run table of ``runs/README.rst``
-once it has run on the release commit.
+The release run is ``make signoff RELEASE=1`` in a clean clone of the release
+commit 6e7f839, which carries the record run's ``runs/signoff.csv``, on the
+same build folder with its results dated in stage order. Make ran only the
+views, ``signoff run signoff/ocotillo.toml -j 8 --release`` and the project's
+checks. Sign-off judged the release bars and compared each of the 18 recorded
+figures with the record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ocotillo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report gives ``release: true``, with no check left out. Its figures are
+those of the record run: setup 0 ns at the lockup latch, hold 0.034 ns, cell
+area 916,983 um2, power 39.2 mW and IR drop 0.26%.
 
 7. Not done or not checked
 ==========================

@@ -11,12 +11,12 @@ with March C- BIST, full scan in four chains and a 64-pad ring.
 
 <img src="runs/routed.png" width="400" alt="Routed Ocotillo-DFE die">
 
-Release 1.0 is the commit that brings this README and the record below. The
-record run (`make signoff`) ended with **SIGNOFF PASS** on all 29 sign-off
-checks, and every check of the project's own passes, the clk register skew at
-both corners included. The release run (`make signoff RELEASE=1`) on the
-release commit applies the release bars and compares the figures with the
-record, and `runs/release.rst` gives its verdict.
+Release 1.0 is commit 6e7f839. Its release run (`make signoff RELEASE=1` in
+a clean clone of that commit) ended with **SIGNOFF PASS ocotillo: 30 passed**
+under the release bars, every recorded figure equal to the record, and every
+check of the project's own passes, the clk register skew at both corners
+included. The record run before it (`make signoff` at 3989775 on the same
+database) gave SIGNOFF PASS on 29 checks. `signoff/pending` is empty.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
