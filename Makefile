@@ -232,7 +232,8 @@ signoff-function:
 	signoff run signoff/ocotillo.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 TEST_STEPS := check-cases signoff-function ci-flow early check-floorplan check-floorplan-fault \
-              check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault
+              check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault \
+              eco-function eco-splice-check eco-splice-check-fault
 
 test:
 	@passed=0; failed=0; \
@@ -264,17 +265,23 @@ views: $(FLOW_DIR)/9_final.gds
 	rm -f $(VIEWS_DIR)/ocotillo.sdc
 
 # The whole chip from a clean checkout, then signoff and the project's checks.
-# A plain run writes its figures to runs/signoff.csv. RELEASE=1 applies the
-# release bars, under which any open item fails, and compares the figures
-# with that record, so it runs once the record is committed.
-SIGNOFF_OUT := build/signoff/$(if $(RELEASE),release,full)
+# Release 1.0 is judged under the release bars against its committed record
+# (BASE_RECORD=1 records it again), then the release 1.1 ECO is made on its
+# database and signed off: a plain run records the ECO's figures and
+# RELEASE=1 applies the release bars to them.
+SIGNOFF_OUT := build/signoff/$(if $(BASE_RECORD),full,release)
 
 signoff: views
-	signoff run signoff/ocotillo.toml -j 8 $(if $(RELEASE),--release,--record) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir
+	@failed=0; \
+	signoff run signoff/ocotillo.toml -j 8 $(if $(BASE_RECORD),--record,--release) \
+	  --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
+	echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
 
 # Project checks that signoff does not make
 include checks/checks.mk
 include formal/formal.mk
 include checks/bist_netlist.mk
 include checks/views.mk
+include eco/eco.mk

@@ -81,9 +81,47 @@ S3     Scan capture is timed in no mode, since         medium    the ``shift`` c
 S4     A CENELEC-B preamble also passes the            medium    CENELEC-A is accepted only when channel 1       bench ``test=preamble``: each preamble
        CENELEC-A test, because its band crosses the              energy exceeds channel 2 energy by a margin     alone gives only its own event
        channel 1 and 2 boundary                                  that a CENELEC-B preamble cannot produce
-S5     A CENELEC-B preamble gives a CENELEC-A          medium    none in the design. The guard ratio is a        bench ``test=preamble`` at flat levels. A
-       energy of 1.58 to 2.06 times its CENELEC-B                register (``MARGIN``), and a larger value       tilted channel is not tested
-       energy, so the default guard ratio of 8                   trades CENELEC-A sensitivity for more margin
-       holds only through a channel tilt of about
-       5.9 dB, not the 10 dB first stated
+S5     A CENELEC-B preamble gives a CENELEC-A energy   medium    release 1.1 adds the tilt guard of section      patched bench ``test=tilt`` and
+       of 1.58 to 2.06 times its CENELEC-B energy, so            7.6.5.1 by a functional ECO: CENELEC-A waits    ``test=tilt_steps`` (0 to 20 dB, edge
+       the default guard ratio of 8 holds only                   while CENELEC-B of the phase waits after a      case, figure ``bench_tilt_db``),
+       through a channel tilt of about 5.9 dB, not               plateau or has detected, unless Pe(A) exceeds   ``model/tilt_sweep.py``; the same runs
+       the 10 dB first stated                                    Pe(B) << TILT. No CENELEC-A event through 20    fail on the 1.0 RTL
+                                                                 dB of tilt in the model, with the 1.0
+                                                                 sensitivity
+=====  ==============================================  ========  ==============================================  ==========================================
+
+3. Review of the release 1.1 ECO
+================================
+
+The plan of the functional ECO was read against the released design, looking
+for faults between its parts. Each finding below was folded into the plan.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+Row    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================================
+E1     Spare flops with every input tied sit outside   high      spare flops are scan flops on a clk leaf with   scan shift check and clock-tree check on
+       the four chains, or carry a clock that does               room, stitched into the shortest chain with     the ECO database
+       not come from refclk, so the scan shift check             only D tied, the chains kept within 2%
+       fails, and the specification puts every flop
+       in a chain
+E2     At 53.51% of the 2,598,610 um2 core, about      high      the spares get an area budget of 6,000 um2, or  utilization check on the ECO database
+       12,700 um2 are left under 54%. Spares set as              what the ECO leaves under 54%, placed after
+       1% of the logic cells (about 408 cells, 10,500            the ECO cells
+       um2) leave too little for the new logic and
+       its repair
+E3     A new flop put on the nearest leaf makes a      high      new flops take the clock net of the nearest     ``signoff`` electrical and equiv, the
+       ninth sink against the fanout limit of 8, or              register that shares their clock in the         clock-tree check at slow and fast on the
+       loses its clock gate, so electrical or                    patched netlist, on a leaf under 8 sinks or on  ECO database
+       equivalence fails, and fast-corner skew has               a new leaf buffer, and the clock-tree check at
+       0.03 ns of room                                           both corners is an ECO stage
+E4     A fresh flat synthesis of the patched RTL       high      files.synth is the 1.0 netlist with the         ``signoff`` equiv and rtl on the ECO
+       remaps gates far from the change, so equiv                changed cones replaced (``eco/splice.py``),     configuration, ``make eco-splice-check``
+       against it has to prove restructured logic                the same splice as the database patch, and the
+       such as the 98 points left to simulation in               rtl comparison ties the result to the patched
+       1.0, and an undecided point fails                         RTL
+E5     If the model's guard changes in main, the       high      the model carries both guards behind a          ``make check-cases`` and the 1.0 bench in
+       committed guard case regenerates with the new             setting, the existing cases regenerate          CI, the patched bench of release 1.1
+       guard, and the 1.0 bench and rebuild fail in              unchanged, and the new cases are folders that
+       CI. If it lives only in the patch, committed              only the patched bench lists
+       tilt cases fail the case check
 =====  ==============================================  ========  ==============================================  ==========================================

@@ -246,3 +246,26 @@ scan_out[3:0]       the last flop of chains 0 to 3,   the last flop of each chai
 No test clock mux stands at the ``lclk`` pad. The ``lclk`` retiming flop and
 the divider ahead of it run on ``refclk`` in every mode, so ``lclk`` runs at
 half the ``refclk`` rate in capture, from a phase that the shifted pattern sets.
+
+8. Changes in release 1.1
+=========================
+
+Release 1.1 adds the tilt guard of the preamble correlator (specification,
+section 7.6.5.1). Pins, timing and every other register are as in release
+1.0. The change to the register map is listed below.
+
+=======  ============  ==================  ==================  ============================================
+Address  Name          Release 1.0         Release 1.1         Effect on host software of release 1.0
+=======  ============  ==================  ==================  ============================================
+0x6C     CORR_MARGIN   reset 0x0003, bits  reset 0x0063, bits  software that never writes the register gets
+                       6:4 read 0          6:4 hold ``TILT``   the tilt guard. A write with bits 6:4 at 0
+                                                               sets ``TILT`` to 0, which turns the tilt
+                                                               guard off and gives the 1.0 behaviour
+=======  ============  ==================  ==================  ============================================
+
+Beside the register, the CENELEC-A event of a phase now waits for the
+CENELEC-B stream of that phase. A CENELEC-A reversal is refused while
+CENELEC-B waits after a plateau, or has reported an event since CENELEC-A was
+last in SEARCH, unless ``Pe(A)`` exceeds ``Pe(B) << TILT``. A CENELEC-A
+preamble that arrives together with a CENELEC-B preamble on the same phase is
+therefore reported only above that ratio.

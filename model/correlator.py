@@ -13,6 +13,18 @@ SEARCH = 0
 QUALIFIED = 1
 WAIT = 2
 
+# CENELEC-A guards of the releases
+# "1.0" accepts a CENELEC-A reversal when Pe(A) > Pe(B) << MARGIN. "1.1" adds
+# the tilt guard: while CENELEC-B of the phase waits after a plateau, or has
+# detected since CENELEC-A last ended a frame in SEARCH, the reversal also
+# needs Pe(A) > Pe(B) << TILT. Release 1.0 reads CORR_MARGIN bits 6:4 as 0 and
+# ignores them.
+GUARDS = ("1.0", "1.1")
+MARGIN_MASK = 0x0007
+TILT_SHIFT = 4
+TILT_MASK = 0x0070
+TILT_RESET = 6
+
 RESET_VALUES = {
     "CENA_LAG":     0x0060,
     "CENA_GROUP":   0x0402,
@@ -30,6 +42,27 @@ RESET_VALUES = {
     "DETECT_FLAGS": 0x0000,
     "CORR_STATUS":  0x0000,
 }
+
+
+def margin_reset(value, guard):
+    """CORR_MARGIN reset of a release from the reset in the register tables.
+
+    The TILT field is 0 in release 1.0 and TILT_RESET in release 1.1,
+    whatever the tables give for bits 6:4.
+    """
+    if guard not in GUARDS:
+        raise ValueError(f"unknown guard {guard!r}, expected one of {', '.join(GUARDS)}")
+    value &= ~TILT_MASK
+    if guard == "1.1":
+        value |= TILT_RESET << TILT_SHIFT
+    return value
+
+
+def release_resets(name):
+    """Reset values of register NAME over the releases, for the table check."""
+    if name == "CORR_MARGIN":
+        return {margin_reset(RESET_VALUES[name], guard) for guard in GUARDS}
+    return {RESET_VALUES[name]}
 
 
 def to_signed16(value):
@@ -61,11 +94,15 @@ class BandConfig:
 
 class PreambleCorrelator:
 
-    def __init__(self, regs):
+    def __init__(self, regs, guard="1.0"):
+        self.guard = guard
         self.regs = dict(RESET_VALUES)
+        self.regs["CORR_MARGIN"] = margin_reset(self.regs["CORR_MARGIN"], guard)
         self.regs.update(regs or {})
         self.bands = [BandConfig(self.regs, name) for name in BAND_NAMES]
-        self.margin = self.regs["CORR_MARGIN"] & 0x7
+        self.margin = self.regs["CORR_MARGIN"] & MARGIN_MASK
+        # None when the release has no tilt guard
+        self.tilt = (self.regs["CORR_MARGIN"] & TILT_MASK) >> TILT_SHIFT if guard == "1.1" else None
         self.clear()
 
     def clear(self):
@@ -77,7 +114,19 @@ class PreambleCorrelator:
         self.energy = [[0] * BANDS for _ in range(PHASES)]
         self.state = [[SEARCH] * BANDS for _ in range(PHASES)]
         self.count = [[0] * BANDS for _ in range(PHASES)]
+        # CENELEC-B detection of each phase held for the tilt guard, and the
+        # reversals that the tilt guard refused as (frame, phase, S, H, Pe(A),
+        # Pe(B))
+        self.held = [False] * PHASES
+        self.vetoes = []
         self.detect_flags = 0
+
+    def vetoed(self, phase, energy, previous_energy_b, previous_state_b):
+        """True when the tilt guard refuses a CENELEC-A reversal."""
+        if self.tilt is None:
+            return False
+        waiting = previous_state_b == WAIT or self.held[phase]
+        return waiting and energy <= (previous_energy_b << self.tilt)
 
     def group(self, bins, band):
         config = self.bands[band]
@@ -93,6 +142,7 @@ class PreambleCorrelator:
         current = [self.group(bins, band) for band in range(BANDS)]
         detected = []
         previous_energy_b = self.energy[phase][1]
+        previous_state_b = self.state[phase][1]
         for band in range(BANDS):
             config = self.bands[band]
             real, imag = current[band]
@@ -117,9 +167,21 @@ class PreambleCorrelator:
             reversal = strong and scaled < -bound
             if band == 0:
                 reversal = reversal and energy > (previous_energy_b << self.margin)
+                if reversal and self.vetoed(phase, energy, previous_energy_b, previous_state_b):
+                    reversal = False
+                    self.vetoes.append((frame_index, phase, previous_state_b == WAIT, self.held[phase],
+                                        energy, previous_energy_b))
             ready = config.lag != 0 and self.warm[band] >= config.settle()
-            if self.step(phase, band, ready, plateau, reversal):
+            event = self.step(phase, band, ready, plateau, reversal)
+            if event:
                 detected.append(band)
+
+            # Band 0 runs before band 1, so a CENELEC-B event acts on
+            # CENELEC-A from the next frame on
+            if band == 0 and self.state[phase][0] == SEARCH:
+                self.held[phase] = False
+            if band == 1 and event:
+                self.held[phase] = True
 
         self.delay[phase][self.write_pointer] = tuple(current)
         if phase == PHASES - 1:

@@ -37,6 +37,9 @@ PREAMBLE_RMS = 800
 # Frames with every band idle that end a preamble case
 IDLE_FRAMES = 3
 
+# Longest case that the testbench stores (1728 data packets, 4608 conversions)
+MAX_FRAMES = 576
+
 # Short-lag detection
 # The lags, windows and qualification counts of every band are the reset
 # values divided by 4, so the preambles keep their shape against the
@@ -76,6 +79,54 @@ GUARD_WINDOW = 64
 # goes idle and has a fixed length instead.
 GUARD_FRAMES = 90
 
+# Tilt cases (release 1.1 guard)
+# A CENELEC-B preamble whose tones below the channel 1/2 crossover are raised
+# by TILT_LEVELS dB, as on a line that tilts channel 1 over channel 2, while
+# the tones above it keep their level. The lags, windows and qualification
+# counts of every band are the reset values divided by TILT_SCALE, which
+# leaves eight tones in the band on a grid of 3.125 kHz. With the 1.0 guard
+# the raised channel 1 energy passes Pe(A) > Pe(B) << MARGIN during the SYNCM
+# and CENELEC-A reports the preamble as well, which the generator requires
+# from 10 dB on.
+TILT_SCALE = 2
+TILT_CROSSOVER = 112.5e3
+TILT_LEVELS = (0, 5, 10, 15, 20)
+TILT_SEED = 20270
+
+# Directed tilt cases
+# Keyed tones on the centres of channel 1 (CENELEC-A) and channel 2
+# (CENELEC-B) at a lag of TILT_SHORT_LAG frames, so that each reversal that
+# the tilt guard refuses can be traced. Each phase gets eight symbols of both
+# tones and TILT_SHORT_SYNCM symbols of opposite sign from frame
+# TILT_SHORT_STARTS, with channel 2 at TILT_SHORT_RMS and channel 1 above it
+# by the power ratio of TILT_SHORT_RATIOS. Phase C then gets a CENELEC-A
+# preamble at frame TILT_SHORT_SECOND whose channel 2 tone turns by a quarter
+# cycle each symbol, which CENELEC-B cannot qualify on. Its reversal comes
+# while the CENELEC-B event of phase A is held. Phase A is strong enough that
+# Pe(B) << TILT passes the 22 bits of the energy at one of its refusals. The
+# second case writes CORR_MARGIN with TILT_SHORT_MARGIN.
+TILT_SHORT_LAG = 4
+TILT_SHORT_DETECT = 0x0816
+TILT_SHORT_SYNCM = 2
+TILT_SHORT_RMS = (540, 200, 200)
+TILT_SHORT_RATIOS = (24, 48, 24)
+TILT_SHORT_STARTS = (44, 0, 0)
+TILT_SHORT_SECOND = 44
+TILT_SHORT_FRAMES = 112
+TILT_SHORT_SEED = 20290
+TILT_SHORT_MARGIN = 0x0043
+ENERGY_BITS = 22
+
+# CENELEC-A edge case
+# Band-limited noise in channel 2 only raises the CENELEC-B energy of phase A
+# until Pe(A) / Pe(B) at the CENELEC-A event lies just above the MARGIN ratio
+# of 8, where a CENELEC-A preamble is only just accepted. The event must be
+# given under both guards, with the ratio at the event within EDGE_RATIO.
+EDGE_BAND = (125e3, 175e3)
+EDGE_NOISE_RMS = 280
+EDGE_SEED = 20280
+EDGE_RATIO = (8.0, 9.0)
+
 # Low-level case
 # With SHIFT 0 the FCC group keeps the low bits of the bins, and a preamble at
 # 15 RMS gives samples of about 7, so the events depend on bit 2 of the bins.
@@ -96,16 +147,25 @@ def detect_word(qualify, window, threshold):
     return (qualify << 8) | (window << 4) | threshold
 
 
-def short_lag_config():
+def scaled_config(scale):
+    """Lags, windows and qualification counts of the reset values divided by SCALE."""
     config = {}
-    shift = int(math.log2(SHORT_SCALE))
+    shift = int(math.log2(scale))
     for band in BANDS:
         detect = registers.reset_value(f"{band}_DETECT")
-        config[f"{band}_LAG"] = registers.reset_value(f"{band}_LAG") // SHORT_SCALE
-        config[f"{band}_DETECT"] = detect_word((detect >> 8) // SHORT_SCALE,
+        config[f"{band}_LAG"] = registers.reset_value(f"{band}_LAG") // scale
+        config[f"{band}_DETECT"] = detect_word((detect >> 8) // scale,
                                                ((detect >> 4) & 7) - shift,
                                                detect & 0xF)
     return config
+
+
+def short_lag_config():
+    return scaled_config(SHORT_SCALE)
+
+
+def tilt_config():
+    return scaled_config(TILT_SCALE)
 
 
 def workload_config():
@@ -113,6 +173,14 @@ def workload_config():
     for band in BANDS:
         config[f"{band}_LAG"] = WORKLOAD_LAG
         config[f"{band}_DETECT"] = WORKLOAD_DETECT
+    return config
+
+
+def tilt_short_config():
+    config = {}
+    for band in BANDS[:2]:
+        config[f"{band}_LAG"] = TILT_SHORT_LAG
+        config[f"{band}_DETECT"] = TILT_SHORT_DETECT
     return config
 
 
@@ -154,25 +222,55 @@ def symbol(plan, lag):
     return multitone(tones, length)
 
 
+def tilted_symbol(plan, lag, tilt_db):
+    """The symbol of symbol() with every tone below TILT_CROSSOVER raised by TILT_DB dB."""
+    length = FRAME_SAMPLES * lag
+    grid = SAMPLE_RATE / length
+    low, high = band_edges(plan)
+    tones = np.arange(math.ceil(low / grid - 1e-9), math.floor(high / grid + 1e-9) + 1)
+    gains = np.where(tones * grid < TILT_CROSSOVER, 10 ** (tilt_db / 20), 1.0)
+    return multitone(tones, length, gains)
+
+
 def workload_symbol(plan):
     # One tone per channel, since the tone grid of this symbol is the channel spacing
     tones = np.array(WORKLOAD_CHANNELS[plan])
     return multitone(tones, WORKLOAD_SYMBOL)
 
 
-def multitone(tones, length):
+def multitone(tones, length, gains=None):
+    """Unit RMS with equal tones. GAINS scale the tones one by one after that."""
     n = np.arange(length)
     # Quadratic phase keeps the crest factor near 2
     phases = np.pi * (tones - tones[0]) ** 2 / len(tones)
     wave = np.zeros(length)
-    for tone, phase in zip(tones, phases):
-        wave += np.cos(2 * np.pi * tone * n / length + phase)
+    for index, (tone, phase) in enumerate(zip(tones, phases)):
+        if gains is None:
+            wave += np.cos(2 * np.pi * tone * n / length + phase)
+        else:
+            wave += gains[index] * np.cos(2 * np.pi * tone * n / length + phase)
     return wave / np.sqrt(len(tones) / 2.0)
 
 
 def preamble(syncp):
     syncm = -np.tile(syncp, 2)[:preambles.SYNCM_HALVES * len(syncp) // 2]
     return np.concatenate([np.tile(syncp, preambles.SYNCP_SYMBOLS), syncm])
+
+
+def keyed_tone(frequency, rms, quarter_turns, length):
+    """A tone that takes the phase of QUARTER_TURNS for each symbol of LENGTH samples."""
+    n = np.arange(length * len(quarter_turns))
+    turns = np.repeat(np.array(quarter_turns) * np.pi / 2, length)
+    return rms * np.sqrt(2.0) * np.cos(2 * np.pi * frequency * n / SAMPLE_RATE + turns)
+
+
+def band_noise(total, band, rms, generator):
+    """Gaussian noise of RMS within BAND (low, high) in Hz, zero elsewhere."""
+    spectrum = np.fft.rfft(generator.normal(0.0, 1.0, total))
+    frequencies = np.fft.rfftfreq(total, 1.0 / SAMPLE_RATE)
+    spectrum[(frequencies < band[0]) | (frequencies > band[1])] = 0.0
+    wave = np.fft.irfft(spectrum, total)
+    return wave * rms / np.sqrt(np.mean(wave ** 2))
 
 
 def impulses(total, count, peak, generator):
@@ -250,15 +348,18 @@ def notch_dc():
     return conversions(rows), {}, notch_sections(), [], note
 
 
-def preamble_alone(plan, config, seed, level=PREAMBLE_RMS, noise_rms=NOISE_RMS, tone=None):
+def preamble_alone(plan, config, seed, level=PREAMBLE_RMS, noise_rms=NOISE_RMS, tone=None,
+                   syncp=None, interferer=None):
     """The preamble of one band plan on its own phase, noise on the others.
 
-    A tone (frequency, RMS) is added to the preamble phase.
+    A tone (frequency, RMS) is added to the preamble phase, and so is the wave
+    that interferer(total, generator) returns. syncp replaces the symbol of
+    the band plan.
     """
     phase = BANDS.index(plan)
     lag = lag_of(config, plan)
     longest = max(lag_of(config, band) for band in BANDS)
-    wave = preamble(symbol(plan, lag))
+    wave = preamble(symbol(plan, lag) if syncp is None else syncp)
     # Long enough for the preamble, the filter delay and the slowest band to settle
     frames = len(wave) // FRAME_SAMPLES + 2 * longest + 64
     total = frames * FRAME_SAMPLES
@@ -268,6 +369,8 @@ def preamble_alone(plan, config, seed, level=PREAMBLE_RMS, noise_rms=NOISE_RMS, 
     if tone is not None:
         frequency, rms = tone
         rows[phase] = rows[phase] + preambles.tone(frequency, total) * rms
+    if interferer is not None:
+        rows[phase] = rows[phase] + interferer(total, generator)
     return conversions(rows), config, notch_sections(), [(phase, BANDS.index(plan))]
 
 
@@ -298,6 +401,58 @@ def preamble_low_level():
     return adc, config, sections, expected, note
 
 
+def preamble_tilt(tilt_db):
+    config = tilt_config()
+    syncp = tilted_symbol("CENB", lag_of(config, "CENB"), tilt_db)
+    adc, config, sections, expected = preamble_alone("CENB", config, TILT_SEED + tilt_db, syncp=syncp)
+    note = (f"CENELEC-B at lag {lag_of(config, 'CENB')}, tones below "
+            f"{TILT_CROSSOVER / 1e3:g} kHz raised by {tilt_db} dB")
+    return adc, config, sections, expected, note
+
+
+def tilt_short(margin=None):
+    frames = TILT_SHORT_FRAMES
+    total = frames * FRAME_SAMPLES
+    length = FRAME_SAMPLES * TILT_SHORT_LAG
+    generator = np.random.default_rng(TILT_SHORT_SEED)
+    keys = [0] * preambles.SYNCP_SYMBOLS + [2] * TILT_SHORT_SYNCM
+    turning = [index % 4 for index in range(len(keys))]
+    channel_1, channel_2 = SAMPLE_RATE / 16, SAMPLE_RATE / 8
+    rows = []
+    for rms, ratio, start in zip(TILT_SHORT_RMS, TILT_SHORT_RATIOS, TILT_SHORT_STARTS):
+        wave = (keyed_tone(channel_1, rms * math.sqrt(ratio), keys, length)
+                + keyed_tone(channel_2, rms, keys, length))
+        rows.append(preambles.place(total, wave, start * FRAME_SAMPLES)
+                    + generator.normal(0.0, NOISE_RMS, total))
+    rms, ratio = TILT_SHORT_RMS[2], TILT_SHORT_RATIOS[2]
+    second = (keyed_tone(channel_1, rms * math.sqrt(ratio), keys, length)
+              + keyed_tone(channel_2, rms, turning, length))
+    rows[2] = rows[2] + preambles.place(total, second, TILT_SHORT_SECOND * FRAME_SAMPLES)
+    config = tilt_short_config()
+    note = (f"CENELEC lags {TILT_SHORT_LAG}, tones of 75 and 150 kHz keyed per symbol, "
+            f"ratios {', '.join(str(ratio) for ratio in TILT_SHORT_RATIOS)}")
+    if margin is not None:
+        config["CORR_MARGIN"] = margin
+        note += f", CORR_MARGIN 0x{margin:04X}"
+    return conversions(rows), config, notch_sections(), None, note
+
+
+def preamble_cena_edge():
+    def interferer(total, generator):
+        return band_noise(total, EDGE_BAND, EDGE_NOISE_RMS, generator)
+
+    adc, config, sections, expected = preamble_alone("CENA", short_lag_config(), EDGE_SEED,
+                                                     interferer=interferer)
+    note = (f"short lags, CENELEC-A, noise of {EDGE_NOISE_RMS} RMS from "
+            f"{EDGE_BAND[0] / 1e3:g} to {EDGE_BAND[1] / 1e3:g} kHz on A")
+    return adc, config, sections, expected, note
+
+
+def preamble_fcc_guard():
+    adc, config, sections, expected = preamble_alone("FCC", {}, 20249)
+    return adc, config, sections, expected, "reset values, G3-PLC FCC preamble"
+
+
 def tone_alone():
     frames = 112
     total = frames * FRAME_SAMPLES
@@ -321,25 +476,38 @@ CASES = {
     "preamble_guard":       preamble_guard,
     "preamble_low_level":   preamble_low_level,
     "tone_alone":           tone_alone,
+    "preamble_cena_edge":   preamble_cena_edge,
+    "preamble_fcc_guard":   preamble_fcc_guard,
 }
+TILT_CASES = [f"tilt_{level:02d}db" for level in TILT_LEVELS]
+for _name, _level in zip(TILT_CASES, TILT_LEVELS):
+    CASES[_name] = lambda level=_level: preamble_tilt(level)
+CASES["tilt_short"] = tilt_short
+CASES["tilt_short_tilt4"] = lambda: tilt_short(TILT_SHORT_MARGIN)
+
+# Cases of the release 1.1 guard. The others keep the 1.0 guard, and the
+# generator checks that the 1.1 guard gives the same events for them.
+GUARD_1_1 = {"preamble_cena_edge", "preamble_fcc_guard", "tilt_short", "tilt_short_tilt4"} | set(TILT_CASES)
 
 # Preamble cases end once every band has been idle for a few frames
 TRIMMED = {"preamble_cena", "preamble_cenb", "preamble_fcc", "preamble_fcc_default",
-           "preamble_low_level"}
+           "preamble_low_level", "preamble_cena_edge", "preamble_fcc_guard"} | set(TILT_CASES)
 
 
 # ------------------------------------------------------------------------------
 # Model runs
 # ------------------------------------------------------------------------------
 
-def simulate(adc, config, coefficients, sections, trim):
-    datapath = ocotillo_model.Datapath(config, coefficients, sections)
+def simulate(adc, config, coefficients, sections, trim, guard="1.0"):
+    datapath = ocotillo_model.Datapath(config, coefficients, sections, guard)
     detector = datapath.detector
     data = []
     events = []
     qualified = set()
     limited = set()
     guard_margins = []
+    guard_ratios = []
+    held = []
     quiet = 0
     frames = len(adc) // FRAME_SAMPLES
     for frame in range(frames):
@@ -352,7 +520,9 @@ def simulate(adc, config, coefficients, sections, trim):
         for _, phase, band in frame_events:
             if band == 0:
                 guard_margins.append(detector.energy[phase][0] - (energy_b[phase] << detector.margin))
+                guard_ratios.append(detector.energy[phase][0] / max(energy_b[phase], 1))
 
+        held.append(tuple(detector.held))
         for phase in range(3):
             for band in range(3):
                 if datapath.detector.state[phase][band] == correlator.QUALIFIED:
@@ -367,7 +537,8 @@ def simulate(adc, config, coefficients, sections, trim):
     else:
         if trim:
             raise SystemExit("a preamble case ended before its detectors were idle")
-    observed = {"qualified": sorted(qualified), "limited": sorted(limited), "guard": guard_margins}
+    observed = {"qualified": sorted(qualified), "limited": sorted(limited), "guard": guard_margins,
+                "ratio": guard_ratios, "vetoes": list(detector.vetoes), "held": held}
     return adc[:frames * FRAME_SAMPLES], data, events, observed
 
 
@@ -403,8 +574,19 @@ def register_text(name, value):
     return f"{value}"
 
 
-def readme(directory, summary):
+def readme(directory, summary, releases):
     short = short_lag_config()
+    tilt = tilt_config()
+    tilt_grid = SAMPLE_RATE / 8 / tilt["CENB_LAG"]
+    low, high = band_edges("CENB")
+    tilt_raised = [tone * tilt_grid for tone in range(math.ceil(low / tilt_grid - 1e-9),
+                                                      math.floor(high / tilt_grid + 1e-9) + 1)
+                   if tone * tilt_grid < TILT_CROSSOVER]
+    raised_text = ", ".join(f"{frequency / 1e3:g}" for frequency in tilt_raised[:-1])
+    ratios_text = ", ".join(str(ratio) for ratio in TILT_SHORT_RATIOS)
+    release_width = max(len("Events, 1.1 guard"), *(len(event_text(item[2])) for item in releases))
+    release_rule = f"{'=' * 20}  {'=' * 6}  {'=' * release_width}  " + \
+        f"{'=' * max(len('Events, 1.0 guard'), *(len(event_text(item[3])) for item in releases))}"
     changes = []
     for case, config in (("preamble_guard", guard_config()), ("preamble_low_level", low_level_config())):
         for name in sorted(config, key=registers.address):
@@ -421,7 +603,9 @@ def readme(directory, summary):
         "==========",
         "",
         "The cases in this folder are generated by ``model/generate_cases.py`` from",
-        "the reference model and are not edited by hand. Each case starts the",
+        "the reference model and are not edited by hand. The model runs with the",
+        "CENELEC-A guard of release 1.0, except for the cases of section 4, which",
+        "use the tilt guard of release 1.1. Each case starts the",
         "datapath from the zero state with the registers of ``config.hex`` written",
         "before the run bit, and every case uses the ``NOTCH_SECTIONS`` value of",
         f"``rtl/ocotillo_pkg.sv`` ({notch_sections()}). Running the generator twice gives identical files.",
@@ -535,7 +719,77 @@ def readme(directory, summary):
         "only about 7 in size. In the reference model, inverting bit 2 of the",
         "imaginary part of every bin on its way into the group sums removes the event.",
         "",
-        "4. Other cases",
+        "4. Release 1.1 cases",
+        "====================",
+        "",
+        "The cases below are generated with the 1.1 guard, which adds the TILT field",
+        f"of ``CORR_MARGIN`` (bits 6:4, reset {correlator.TILT_RESET}) and refuses a CENELEC-A reversal while",
+        "CENELEC-B of the same phase was in WAIT in the previous frame or has",
+        "detected since CENELEC-A last ended a frame in SEARCH, unless",
+        "``Pe(A) > Pe(B) << TILT``. The generator also runs each of them with the 1.0",
+        "guard on the same conversions, which gives the events of the last column.",
+        "Only the events of the 1.1 guard are in ``expect_events.hex``.",
+        "",
+        release_rule,
+        f"{'Case':<20}  {'Frames':<6}  {'Events, 1.1 guard':<{release_width}}  Events, 1.0 guard",
+        release_rule,
+    ]
+    lines += [f"{name:<20}  {frames:<6}  {event_text(events):<{release_width}}  {event_text(events_1_0)}"
+              for name, frames, events, events_1_0 in releases]
+    lines += [
+        release_rule,
+        "",
+        f"``tilt_00db`` to ``tilt_{TILT_LEVELS[-1]:02d}db`` run the CENELEC-B preamble alone on phase B at",
+        f"{PREAMBLE_RMS} RMS with noise of {NOISE_RMS} RMS on every phase, with every tone below the",
+        f"channel 1/2 crossover at {TILT_CROSSOVER / 1e3:g} kHz raised by the tilt of the name and the other",
+        f"tones unchanged. They write the reset values of every lag, window and",
+        f"qualification count divided by {TILT_SCALE} and leave ``CORR_MARGIN`` at its reset",
+        f"value. The symbol of 8 L samples at lag {tilt['CENB_LAG']} has the tones of the band plan on a",
+        f"grid of {tilt_grid / 1e3:g} kHz, of which those at {raised_text}",
+        f"and {tilt_raised[-1] / 1e3:g} kHz are raised. Each must give one CENELEC-B event and no",
+        "other. From 10 dB of tilt on, the 1.0 guard also reports the preamble as",
+        "CENELEC-A, and the generator fails if it does not. From 5 dB on the",
+        "preambles peak above ``BLANK_FLOOR``, but they start before the blanker is",
+        "armed and its average then keeps the threshold above them, so nothing is",
+        "blanked.",
+        "",
+        register_rule,
+        f"{'Register':<20}  Value",
+        register_rule,
+    ]
+    for name in sorted(tilt, key=registers.address):
+        lines.append(f"{name:<20}  {register_text(name, tilt[name])}")
+    lines += [
+        register_rule,
+        "",
+        f"``tilt_short`` holds tones at 75 and 150 kHz, the centres of channels 1 and",
+        f"2, keyed per symbol of {8 * TILT_SHORT_LAG} samples: eight symbols, then {TILT_SHORT_SYNCM} of opposite sign.",
+        f"The CENELEC lags are {TILT_SHORT_LAG} and both ``DETECT`` registers read",
+        f"{register_text('CENA_DETECT', TILT_SHORT_DETECT)}. The keyed tones start at",
+        f"frames {', '.join(str(start) for start in TILT_SHORT_STARTS)} on A, B and C, with channel 2 at "
+        f"{', '.join(str(rms) for rms in TILT_SHORT_RMS)} RMS and channel 1",
+        f"over it by power ratios of {ratios_text}. At the reset TILT the guard refuses",
+        "CENELEC-A reversals of these preambles while CENELEC-B waits only and while",
+        "its event is held only, and at one refusal of phase A ``Pe(B) << TILT``",
+        f"passes the {ENERGY_BITS} bits of the energy. From frame {TILT_SHORT_SECOND} phase C adds a CENELEC-A",
+        "preamble whose channel 2 tone turns by a quarter cycle each symbol, which",
+        "CENELEC-B cannot qualify on. Its reversal comes after CENELEC-A of phase C",
+        "has returned to SEARCH and while phase A holds its CENELEC-B event, and it",
+        "must be accepted. The generator checks each of these. The case has a fixed",
+        f"length of {TILT_SHORT_FRAMES} frames. ``tilt_short_tilt4`` runs the same conversions and",
+        f"writes ``CORR_MARGIN`` with 0x{TILT_SHORT_MARGIN:04X} (TILT 4), which passes one of the refused",
+        "reversals, so the two cases together depend on every bit of TILT.",
+        "",
+        f"``preamble_cena_edge`` runs the CENELEC-A preamble at the short lags with",
+        f"noise of {EDGE_NOISE_RMS} RMS from {EDGE_BAND[0] / 1e3:g} to {EDGE_BAND[1] / 1e3:g} kHz, in channel 2 only, "
+        "added to phase A.",
+        f"At the event ``Pe(A) / Pe(B)`` lies above {EDGE_RATIO[0]:g} and at most {EDGE_RATIO[1]:g}, just above the",
+        "ratio that ``MARGIN`` asks for, and both guards must give the event.",
+        "",
+        "``preamble_fcc_guard`` runs the G3-PLC FCC preamble at the reset values,",
+        "with another noise seed than ``preamble_fcc_default``.",
+        "",
+        "5. Other cases",
         "==============",
         "",
         "``workload`` runs all three phases together with tones, impulses, a strong",
@@ -558,6 +812,70 @@ def readme(directory, summary):
         handle.write("\n".join(lines) + "\n")
 
 
+def release_failures(name, expected, events, events_1_0, observed, observed_1_0, results):
+    """What the cases of the 1.1 guard must show against the 1.0 guard."""
+    failures = []
+    pairs = [(phase, band) for _, phase, band in events]
+    pairs_1_0 = [(phase, band) for _, phase, band in events_1_0]
+    if name in TILT_CASES:
+        level = TILT_LEVELS[TILT_CASES.index(name)]
+        if expected[0] not in pairs_1_0:
+            failures.append(f"{name}: no CENELEC-B event with the 1.0 guard")
+        cena = (expected[0][0], 0) in pairs_1_0
+        if level == 0 and cena:
+            failures.append(f"{name}: a CENELEC-A event with the 1.0 guard and no tilt")
+        if level >= 10 and not cena:
+            failures.append(f"{name}: no CENELEC-A event with the 1.0 guard, so the case does not "
+                            "show what the 1.1 guard removes")
+    if name == "preamble_cena_edge":
+        for guard, guard_events, guard_observed in (("1.1", events, observed), ("1.0", events_1_0, observed_1_0)):
+            if [(phase, band) for _, phase, band in guard_events] != expected:
+                failures.append(f"{name}: the {guard} guard gives {event_text(guard_events)}, "
+                                f"not the CENELEC-A event")
+            ratios = guard_observed["ratio"]
+            if not all(EDGE_RATIO[0] < ratio <= EDGE_RATIO[1] for ratio in ratios):
+                failures.append(f"{name}: Pe(A) / Pe(B) at the event {ratios} with the {guard} guard, "
+                                f"not above {EDGE_RATIO[0]:g} up to {EDGE_RATIO[1]:g}")
+    if name == "preamble_fcc_guard" and events_1_0 != events:
+        failures.append(f"{name}: the 1.0 guard gives {event_text(events_1_0)}, the 1.1 guard "
+                        f"{event_text(events)}")
+    if name == "tilt_short":
+        # Refusals on S alone and on H alone, every CENELEC-B preamble detected, and
+        # the CENELEC-A preamble of phase C accepted once CENELEC-A has left SEARCH
+        vetoes = observed["vetoes"]
+        if not any(waiting and not held for _, _, waiting, held, _, _ in vetoes):
+            failures.append(f"{name}: no CENELEC-A reversal refused for CENELEC-B in WAIT alone")
+        if not any(held and not waiting for _, _, waiting, held, _, _ in vetoes):
+            failures.append(f"{name}: no CENELEC-A reversal refused for a held CENELEC-B event alone")
+        # A limit past the energy range that must saturate, not wrap
+        tilt = correlator.TILT_RESET
+        if not any(energy_b << tilt >= 1 << ENERGY_BITS and energy_a > (energy_b << tilt) % (1 << ENERGY_BITS)
+                   for _, _, _, _, energy_a, energy_b in vetoes):
+            failures.append(f"{name}: no refusal where Pe(B) << TILT passes {ENERGY_BITS} bits")
+        # Accepted at a ratio that a held event of phase C would have refused
+        if not all(ratio <= 1 << correlator.TILT_RESET for ratio in observed["ratio"]):
+            failures.append(f"{name}: Pe(A) / Pe(B) at the CENELEC-A events {observed['ratio']}, over "
+                            f"{1 << correlator.TILT_RESET}")
+        # The held event of phase A must not act on phase C
+        accepted = [frame for frame, phase, band in events if band == 0 and phase == 2]
+        if not any(observed["held"][frame][0] for frame in accepted):
+            failures.append(f"{name}: the CENELEC-A event of phase C does not come while phase A holds "
+                            "its CENELEC-B event")
+        if sorted({phase for phase, band in pairs if band == 1}) != [0, 1, 2]:
+            failures.append(f"{name}: CENELEC-B does not detect on every phase")
+        if [(frame, phase) for frame, phase, band in events if band == 0] != \
+                [(frame, phase) for frame, phase, band in events if band == 0 and phase == 2
+                 and frame > TILT_SHORT_SECOND]:
+            failures.append(f"{name}: CENELEC-A events other than the second preamble of phase C")
+        if not any(band == 0 and phase == 2 for _, phase, band in events):
+            failures.append(f"{name}: no CENELEC-A event for the second preamble of phase C")
+        if events == events_1_0:
+            failures.append(f"{name}: the same events with the 1.0 guard")
+    if name == "tilt_short_tilt4" and events in (results.get("tilt_short"), events_1_0):
+        failures.append(f"{name}: the same events as at the reset TILT or with the 1.0 guard")
+    return failures
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else CASES_DIR
 
@@ -569,11 +887,16 @@ def main():
     coefficient_words = prototype.hex_words(coefficients)
 
     summary = []
+    releases = []
+    results = {}
     failures = []
     for name, build in CASES.items():
         adc, config, sections, expected, note = build()
-        adc, data, events, observed = simulate(adc, config, coefficients, sections, name in TRIMMED)
+        guard = "1.1" if name in GUARD_1_1 else "1.0"
+        adc, data, events, observed = simulate(adc, config, coefficients, sections, name in TRIMMED, guard)
         frames = len(adc) // FRAME_SAMPLES
+        if frames > MAX_FRAMES:
+            failures.append(f"{name}: {frames} frames, more than the {MAX_FRAMES} that the testbench holds")
 
         case_dir = os.path.join(directory, name)
         os.makedirs(case_dir, exist_ok=True)
@@ -588,6 +911,20 @@ def main():
 
         summary.append((name, frames, events, note))
         print(f"{name:<22} {frames:4d} frames  {frames * FRAME_CYCLES:8d} cycles  events: {event_text(events)}")
+
+        # Cases of the 1.1 guard are also run with the 1.0 guard on the same conversions
+        if guard == "1.1":
+            _, _, events_1_0, observed_1_0 = simulate(adc, config, coefficients, sections, False, "1.0")
+            releases.append((name, frames, events, events_1_0))
+            print(f"{'':<22} with the 1.0 guard    events: {event_text(events_1_0)}")
+            failures += release_failures(name, expected, events, events_1_0, observed, observed_1_0,
+                                         results)
+        else:
+            # The bench of release 1.1 runs these cases too, so both guards must agree
+            _, _, events_1_1, _ = simulate(adc, config, coefficients, sections, False, "1.1")
+            if events_1_1 != events:
+                failures.append(f"{name}: the 1.1 guard gives {event_text(events_1_1)}")
+        results[name] = events
 
         # Events that the specification calls for
         if expected is not None and [(phase, band) for _, phase, band in events] != expected:
@@ -605,7 +942,7 @@ def main():
             if sorted(first) != [0, 1] or max(first.values()) > 2:
                 failures.append(f"notch_dc: first notch coefficient at its limit in (phase, frame) {first}")
 
-    readme(directory, summary)
+    readme(directory, summary, releases)
     print(f"total {sum(item[1] for item in summary)} frames")
     for failure in failures:
         print("MISMATCH " + failure)

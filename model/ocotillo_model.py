@@ -13,21 +13,24 @@ PHASES = 3
 FRAME_SAMPLES = 8
 
 
-def register_values(regs):
+def register_values(regs, guard="1.0"):
+    """Reset values of the release GUARD with the writes of REGS over them."""
     values = registers.defaults()
+    values["CORR_MARGIN"] = correlator.margin_reset(values["CORR_MARGIN"], guard)
     values.update(regs or {})
     return values
 
 
 class Datapath:
+    """The datapath of release GUARD ("1.0" or "1.1", see correlator.GUARDS)."""
 
-    def __init__(self, regs, coefficients, sections):
-        values = register_values(regs)
+    def __init__(self, regs, coefficients, sections, guard="1.0"):
+        values = register_values(regs, guard)
         self.blanker = impulse_blanker.ImpulseBlanker(values)
         self.cascade = notch.NotchCascade(values, sections)
         self.bank = filter_bank.FilterBank(values, coefficients)
         self.transform = fft16.Fft16(values)
-        self.detector = correlator.PreambleCorrelator(values)
+        self.detector = correlator.PreambleCorrelator(values, guard)
         self.frame_offset = 0
 
     def frame(self, conversions):
@@ -61,13 +64,13 @@ class Datapath:
                    for state, count in zip(states, counts))
 
 
-def run(adc_samples, regs, coefficients, sections):
+def run(adc_samples, regs, coefficients, sections, guard="1.0"):
     """Run the datapath from the zero state over the whole frames of adc_samples.
 
     adc_samples is a list of (a, b, c) words from the first processed sample.
     Frame offsets count from the first processed frame.
     """
-    datapath = Datapath(regs, coefficients, sections)
+    datapath = Datapath(regs, coefficients, sections, guard)
     data = []
     events = []
     for start in range(0, len(adc_samples) - FRAME_SAMPLES + 1, FRAME_SAMPLES):

@@ -114,9 +114,11 @@ def model_mismatches():
     problems = []
     for unit in (impulse_blanker, notch, filter_bank, fft16, correlator):
         for name, model_reset in unit.RESET_VALUES.items():
+            # A unit whose resets differ between releases accepts the table of any of them
+            resets = unit.release_resets(name) if hasattr(unit, "release_resets") else {model_reset}
             if name not in REGISTERS:
                 problems.append(f"{unit.__name__}: {name} is not in the register tables")
-            elif REGISTERS[name][1] != model_reset:
+            elif REGISTERS[name][1] not in resets:
                 table_reset = REGISTERS[name][1]
                 table_text = "-" if table_reset is None else f"0x{table_reset:04X}"
                 problems.append(f"{unit.__name__}: {name} resets to 0x{model_reset:04X}, "

@@ -23,8 +23,10 @@ Address  Name          Access  Reset     Fields
 0x69     FCC_GROUP     RW      0x0578    as CENA_GROUP
 0x6A     FCC_DETECT    RW      0x6048    as CENA_DETECT
 0x6B     FCC_FLOOR     RW      0x0010    as CENA_FLOOR
-0x6C     CORR_MARGIN   RW      0x0003    2:0 MARGIN, CENELEC-A over CENELEC-B energy as a power
-                                         of two
+0x6C     CORR_MARGIN   RW      0x0063    2:0 MARGIN, CENELEC-A over CENELEC-B energy as a power
+                                         of two. 6:4 TILT, the same ratio above which the
+                                         tilt guard of section 7.6.5.1 gives way (release
+                                         1.1; release 1.0 resets to 0x0003 and reads 0 here)
 0x6D     DETECT_FLAGS  W1C     0x0000    2:0 detect flag of phases A, B, C
 0x6E     CORR_STATUS   RO      0x0000    2:0 READY of CENELEC-A, CENELEC-B, FCC
 =======  ============  ======  ========  ===========================================================

@@ -146,6 +146,57 @@ about 5.9 dB, not more. A CENELEC-A preamble is accepted while its channel 1 pow
 dB or more above the channel 2 noise. With ``MARGIN`` = 0 the reference model
 reports a CENELEC-B preamble in both bands.
 
+7.6.5.1 Tilt guard (release 1.1)
+''''''''''''''''''''''''''''''''
+
+A line attenuates channel 2 more than channel 1, and a CENELEC-B preamble then
+passes the ratio test of the guard. By the time its SYNCM arrives, however,
+CENELEC-B has qualified on the same preamble. Release 1.1 therefore refuses the
+CENELEC-A reversal of a phase while either condition below holds and ``Pe(A)``
+is at most ``Pe(B) << TILT``, with the same ``Pe(A)`` and ``Pe(B)`` as the
+``MARGIN`` guard.
+
+==========  ====================================================================
+Condition   Definition
+==========  ====================================================================
+waiting     the CENELEC-B stream of the phase is in WAIT, as the previous frame
+            left it
+held        the CENELEC-B stream of the phase has reported an event since the
+            CENELEC-A stream of the phase was last in SEARCH
+==========  ====================================================================
+
+The held flag of a phase is set by a CENELEC-B event and cleared when the
+CENELEC-A stream of the phase ends its frame update in SEARCH, whether or not
+it is ready, and by ``rst_n``, ``dp_clear`` and zeroing. Band 0 is handled
+before band 1 in a frame, so a CENELEC-B event first acts on CENELEC-A in the
+next frame. ``TILT`` is bits 6:4 of ``CORR_MARGIN`` with a reset value of 6, a
+ratio of 64 (18 dB). With ``TILT`` at most ``MARGIN`` the tilt guard cannot
+change a decision, so a host that writes ``CORR_MARGIN`` with bits 6:4 at 0
+gets the release 1.0 behaviour.
+
+A CENELEC-B preamble whose tones below the channel 1 and 2 crossover (112.5
+kHz) are raised by 0 to 20 dB was run through the reference model at the reset
+values with eight seeds a step (``model/tilt_sweep.py``). Release 1.0 reports
+it as CENELEC-A at 1 to 3, 7 to 14 and 16 to 20 dB, and release 1.1 at no
+step, while CENELEC-B detects it at every step. The tilt reached in the model
+is therefore the whole 20 dB of the sweep. The guard stops acting where
+CENELEC-B no longer qualifies on the preamble, and where ``Pe(A)`` exceeds 64
+times ``Pe(B)`` during the reversal. The highest ratio seen in the sweep at a
+reversal was 12.9 dB. At half the reset lags, which the testbench's tilt
+cases use, CENELEC-B lost the preamble in 3 of 24 runs at 19 dB, because the
+SYNCM transient of the raised channel 1 holds its correlation near zero for
+longer than its ``L`` frames of WAIT, and CENELEC-A then reported it. With channel 2
+noise from 125 to 175 kHz the CENELEC-A preamble was accepted in exactly the
+same runs under both releases, ten seeds at each of ten levels, so the tilt
+guard costs no CENELEC-A sensitivity.
+
+Beside a steady tone in channel 2 (the guard case), CENELEC-B stays QUALIFIED
+and never waits, so the tilt guard does not act and CENELEC-A is accepted as in
+release 1.0 while ``Pe(A)`` exceeds ``Pe(B) << MARGIN``, the tone counting in
+``Pe(B)``. When a CENELEC-A and a CENELEC-B preamble arrive together on one
+phase and CENELEC-B qualifies first, CENELEC-A is reported only where its
+energy exceeds 64 times that of channel 2.
+
 An event sets the detect flag of its phase (``DETECT_FLAGS``, cleared by
 writing 1 to its bit). A clear and a detection in the same cycle leave the flag
 clear. The event goes out on ``event_valid`` with ``event_phase``,

@@ -1,0 +1,196 @@
+# ------------------------------------------------------------------------------
+# repair.tcl    Repair of the ECO cells on extracted parasitics
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+
+set from  $::env(ECO_FROM)
+set to    $::env(ECO_TO)
+set check $::env(ECO_CHECK)
+
+read_stage $from
+set block [ord::get_db_block]
+
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+if {[info exists ::env(ECO_MODE)]} {
+  read_sdc $project_root/constraints/ocotillo_$::env(ECO_MODE).sdc
+} else {
+  set ::ocotillo_mode flow
+  read_sdc $sdc_flow
+}
+
+set_dont_use [concat $dont_use_cells $repair_dont_use]
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# Design repair reads the heavier wires of the third 1.0 round, timing the
+# nominal ones
+if {$check eq "design"} {
+  read_spef $flow_dir/${from}_margin.spef
+} else {
+  read_spef $flow_dir/$from.spef
+}
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
+
+# ------------------------------------------------------------------------------
+# Scope
+# ------------------------------------------------------------------------------
+
+# Cells of the 1.0 database stay as they are, and so do nets that meet no
+# ECO cell. Repair can only size ECO cells and buffer the nets they touch.
+set start_cells [dict create]
+set names [open $flow_dir/start_cells.txt]
+foreach name [split [read $names] "\n"] {
+  if {$name ne ""} {
+    dict set start_cells $name 1
+  }
+}
+close $names
+
+set held_insts {}
+set free_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "ECO: [llength $held_insts] cells and [llength $held_nets] nets held, [dict size $free_nets] nets free"
+
+puts "ECO: $check at [lindex $corners 0] from $from"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+free_test_mode
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${to}_before.rpt
+hold_test_mode
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set cells_before [cell_state]
+set nets_before  [net_state]
+global_route -start_incremental
+
+switch $check {
+  design {
+    repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes
+  }
+  hold {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  default {
+    error "unknown ECO check $check"
+  }
+}
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Only new and resized cells move
+set locked {}
+dict for {name state} [cell_state] {
+  set inst [$block findInst $name]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set cells_after [cell_state]
+set nets_after  [net_state]
+set changed_cells [dict create]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+dict for {name pins} $nets_after {
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$touched} {
+    foreach pin $pins {
+      if {[dict exists $changed_cells [lindex $pin 0]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $changed_cells] cells new, moved or resized, $rerouted nets to route"
+
+global_route -end_incremental
+global_connect
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+detailed_route \
+  -output_drc $report_dir/${to}_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+  if {[check_antennas -report_file $report_dir/${to}_antenna_$round.rpt] == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  legalize_new $start_cells
+  filler_placement $fill_cells
+  global_connect
+  detailed_route \
+    -output_drc $report_dir/${to}_drc_$round.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
+write_stage $to
