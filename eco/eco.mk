@@ -74,41 +74,44 @@ ECO_FLOW  := $(ECO_DIR)/flow
 ECO_START := $(FLOW_DIR)/9_final.odb
 ECO_ENV   := STAGE_DIR=$(abspath $(ECO_FLOW))
 
-eco-patch:  $(ECO_FLOW)/e1_patch.odb
-eco-spares: $(ECO_FLOW)/e2_spares.odb
+eco-patch:  $(ECO_FLOW)/e2_spares.odb
 eco-repair: $(ECO_FLOW)/e3_repair.odb
-eco-hold:   $(ECO_FLOW)/e4_hold.odb
 eco-final:  $(ECO_FLOW)/9_final.odb
 eco-gds:    $(ECO_FLOW)/9_final.gds
 
-$(ECO_FLOW)/e1_patch.odb: $(ECO_START) $(ECO_SYNTH)/patch.json eco/patch.tcl eco/procs.tcl $(FLOW_COMMON)
+# The patch places the ECO cells (e1_patch), then the spare cells, and routes
+# the nets that either changed (e2_spares)
+$(ECO_FLOW)/e2_spares.odb: $(ECO_START) $(ECO_SYNTH)/patch.json eco/patch.tcl eco/spares.tcl eco/procs.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_FLOW)
 	$(call timed,eco_3_patch,$(ECO_ENV) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_SYNTH)/patch.json \
-	  ECO_TO=e1_patch $(OPENROAD) eco/patch.tcl)
+	  ECO_TO=e2_spares $(OPENROAD) eco/patch.tcl)
 
-$(ECO_FLOW)/e2_spares.odb: $(ECO_FLOW)/e1_patch.odb eco/spares.tcl eco/procs.tcl $(FLOW_COMMON)
-	$(call timed,eco_4_spares,$(ECO_ENV) ECO_PATCH=$(ECO_SYNTH)/patch.json ECO_FROM=e1_patch ECO_TO=e2_spares \
-	  $(OPENROAD) eco/spares.tcl)
-
-# Slew, capacitance and setup at slow on heavier wires, then hold at fast in
-# the flow and shift constraints
+# Slew, capacitance and setup at slow on heavier wires, and hold at fast, in
+# one session
 $(ECO_FLOW)/e3_repair.odb: $(ECO_FLOW)/e2_spares.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,eco_5_extract,$(ECO_ENV) FLOW_CORNER=slow EXTRACT_STAGE=e2_spares $(OPENROAD) flow/extract_margin.tcl)
-	$(call timed,eco_5_repair,$(ECO_ENV) FLOW_CORNER=slow ECO_CHECK=design ECO_FROM=e2_spares ECO_TO=e3_repair \
-	  $(OPENROAD) eco/repair.tcl)
-
-$(ECO_FLOW)/e4_hold.odb: $(ECO_FLOW)/e3_repair.odb eco/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC)
-	$(call timed,eco_6_extract,$(ECO_ENV) FLOW_CORNER=fast EXTRACT_STAGE=e3_repair $(OPENROAD) flow/extract.tcl)
-	$(call timed,eco_6_hold,$(ECO_ENV) FLOW_CORNER=fast ECO_CHECK=hold ECO_FROM=e3_repair ECO_TO=e4_hold \
+	$(call timed,eco_5_repair,$(ECO_ENV) FLOW_CORNER="slow fast" ECO_FROM=e2_spares ECO_TO=e3_repair \
 	  $(OPENROAD) eco/repair.tcl)
 
 # The final stage of the flow reads 8_skew
-$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/e4_hold.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
-	cp $(ECO_FLOW)/e4_hold.odb $(ECO_FLOW)/8_skew.odb
+$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/e3_repair.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+	cp $(ECO_FLOW)/e3_repair.odb $(ECO_FLOW)/8_skew.odb
 	$(call timed,eco_7_final,$(ECO_ENV) $(OPENROAD) flow/final.tcl)
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py
 	$(call timed,eco_8_gds,GDS_DIR=$(abspath $(ECO_FLOW)) flow/gds.sh)
+
+# Picture with the ECO cells and the spares marked
+eco-image: $(ECO_FLOW)/eco.png
+
+$(ECO_FLOW)/eco.png: $(ECO_FLOW)/9_final.odb eco/image.tcl
+	$(call timed,eco_image,$(ECO_ENV) IMAGE_FILE=$(abspath $@) xvfb-run -a -s "-screen 0 1280x1024x24" \
+	  openroad -no_init -gui eco/image.tcl)
+
+# Worst setup and hold paths through the ECO logic
+eco-paths: $(ECO_FLOW)/9_final.odb eco/paths.tcl
+	$(call timed,eco_paths_slow,$(ECO_ENV) FLOW_CORNER=slow ECO_PATCH=$(ECO_SYNTH)/patch.json $(OPENROAD) eco/paths.tcl)
+	$(call timed,eco_paths_fast,$(ECO_ENV) FLOW_CORNER=fast ECO_PATCH=$(ECO_SYNTH)/patch.json $(OPENROAD) eco/paths.tcl)
 
 # ------------------------------------------------------------------------------
 # Views and sign-off of the ECO database
@@ -147,5 +150,5 @@ eco-signoff: eco-views eco-splice-check
 
 .PHONY: eco-views eco-signoff
 
-.PHONY: eco-source eco-function eco-synth eco-splice eco-splice-check eco-splice-check-fault eco-patch eco-spares eco-repair \
-        eco-hold eco-final eco-gds
+.PHONY: eco-source eco-function eco-synth eco-splice eco-splice-check eco-splice-check-fault eco-patch eco-repair \
+        eco-final eco-gds eco-paths eco-image

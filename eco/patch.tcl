@@ -102,6 +102,7 @@ puts "Patch: [llength $added] registers and [expr {[llength $new_insts] - [lleng
 # Gates whose outputs drive nothing are removed, back from the released
 # nets, with the antenna diodes on their nets
 set removed 0
+set removed_names {}
 set stack $released
 while {[llength $stack]} {
   set net [lindex $stack end]
@@ -121,6 +122,7 @@ while {[llength $stack]} {
   }
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend removed_names [[$iterm getInst] getName]
       odb::dbInst_destroy [$iterm getInst]
     }
   }
@@ -130,6 +132,7 @@ while {[llength $stack]} {
       lappend inputs [$iterm getNet]
     }
   }
+  lappend removed_names [$inst getName]
   odb::dbInst_destroy $inst
   incr removed
   if {[llength [$net getITerms]] == 0} {
@@ -138,6 +141,9 @@ while {[llength $stack]} {
   lappend stack {*}$inputs
 }
 puts "Patch: $removed dead 1.0 cells removed"
+set names [open $flow_dir/removed_cells.txt w]
+puts $names [join [lsort $removed_names] "\n"]
+close $names
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -248,43 +254,8 @@ foreach inst $new_insts {
 puts [format "Patch: new cells placed up to %.1f um from their target, %.1f um on average" \
   [tcl::mathfunc::max {*}$moved] [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]]
 
-set cells_after [cell_state]
-set nets_after  [net_state]
-set rerouted 0
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "Patch: $rerouted nets to route"
+write_stage e1_patch
 
-global_route -end_incremental
-global_connect
-
-filler_placement $fill_cells
-global_connect
-detailed_route \
-  -output_drc $report_dir/eco_patch_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
-  if {[check_antennas -report_file $report_dir/eco_patch_antenna_$round.rpt] == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  legalize_new $cells_before
-  filler_placement $fill_cells
-  global_connect
-  detailed_route \
-    -output_drc $report_dir/eco_patch_drc_$round.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-}
-
-write_stage $::env(ECO_TO)
+# Spare cells go in after the ECO cells in the same session, so that one
+# routing pass takes the changed nets of both
+source [file join [file dirname [info script]] spares.tcl]

@@ -5,9 +5,8 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 
-set from  $::env(ECO_FROM)
-set to    $::env(ECO_TO)
-set check $::env(ECO_CHECK)
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
 
 read_stage $from
 set block [ord::get_db_block]
@@ -30,21 +29,20 @@ foreach {layer adjustment} $layer_adjustments {
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# Design repair reads the heavier wires of the third 1.0 round, timing the
-# nominal ones
-if {$check eq "design"} {
-  read_spef $flow_dir/${from}_margin.spef
-} else {
-  read_spef $flow_dir/$from.spef
-}
+# Both corners share one session, since the repair touches only nets of the
+# ECO, all in the clk domain. Design repair reads the heavier wires of the
+# third 1.0 round at the slow corner, timing repair the nominal ones.
+read_spef -corner slow $flow_dir/${from}_margin.spef
+read_spef -corner fast $flow_dir/$from.spef
 set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
 
 # ------------------------------------------------------------------------------
 # Scope
 # ------------------------------------------------------------------------------
 
-# Cells of the 1.0 database stay as they are, and so do nets that meet no
-# ECO cell. Repair can only size ECO cells and buffer the nets they touch.
+# Nets of the 1.0 database that meet no ECO cell stay as they are, so that
+# repair buffers and sizes only along the ECO's nets. A 1.0 cell on such a net
+# may be resized, and is then listed among the exceptions of the frozen check.
 set start_cells [dict create]
 set names [open $flow_dir/start_cells.txt]
 foreach name [split [read $names] "\n"] {
@@ -54,14 +52,9 @@ foreach name [split [read $names] "\n"] {
 }
 close $names
 
-set held_insts {}
 set free_nets [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_insts $inst
-    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -79,9 +72,9 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held_nets $net
 }
-puts "ECO: [llength $held_insts] cells and [llength $held_nets] nets held, [dict size $free_nets] nets free"
+puts "ECO: [llength $held_nets] nets held, [dict size $free_nets] nets free"
 
-puts "ECO: $check at [lindex $corners 0] from $from"
+puts "ECO: repair at $corners from $from"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 free_test_mode
@@ -97,22 +90,17 @@ set cells_before [cell_state]
 set nets_before  [net_state]
 global_route -start_incremental
 
-switch $check {
-  design {
-    repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes
-  }
-  hold {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-  }
-  default {
-    error "unknown ECO check $check"
-  }
-}
+repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
+# Pin swaps, clones and buffer removal would rewire held 1.0 nets, so only
+# sizing and buffering are used
+read_spef -corner slow $flow_dir/$from.spef
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
@@ -170,6 +158,14 @@ global_connect
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# A round that changed nothing keeps the routed database as it is
+if {$rerouted == 0} {
+  filler_placement $fill_cells
+  global_connect
+  write_stage $to
+  exit
+}
 
 filler_placement $fill_cells
 global_connect

@@ -2,29 +2,11 @@
 # spares.tcl    Spare cells for later metal-only changes
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
-source [file join [file dirname [info script]] procs.tcl]
-package require json
-
-set from $::env(ECO_FROM)
-set to   $::env(ECO_TO)
-
-read_stage $from
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set report_dir $flow_dir/reports
-file mkdir $report_dir
+# Sourced by patch.tcl once the ECO cells are placed, in its session, which
+# holds the patch, the 1.0 state of cells and nets, and the incremental global
+# route
 
 # Registers of the clk tree and their reset nets, from the patch
-set patch_file [open $::env(ECO_PATCH)]
-set patch [json::json2dict [read $patch_file]]
-close $patch_file
 foreach entry [dict get $patch connect] {
   if {[dict exists $entry like]} {
     set like([dict get $entry pin]) [dict get $entry like]
@@ -47,7 +29,6 @@ proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-remove_fillers
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -141,9 +122,7 @@ puts "Spares: [llength $anchors] groups of [format %.0f $group_area] um2"
 # Cells
 # ------------------------------------------------------------------------------
 
-set cells_before [cell_state]
-set nets_before  [net_state]
-global_route -start_incremental
+set placed_before_spares [cell_state]
 
 set spares {}
 set flops {}
@@ -203,7 +182,7 @@ foreach inst $spares {
   }
 }
 
-legalize_new $cells_before
+legalize_new $placed_before_spares
 check_placement -verbose
 
 set area 0.0
@@ -219,7 +198,7 @@ puts [format "Spares: %d cells, %d of them flops, %.0f um2, utilization %.2f%%" 
   [llength $flops] $area [expr {100.0 * ($used + $area) / $core_area}]]
 
 # ------------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing of the nets that the patch and the spares changed
 # ------------------------------------------------------------------------------
 
 set nets_after [net_state]
@@ -233,7 +212,7 @@ dict for {name pins} $nets_after {
     incr rerouted
   }
 }
-puts "Spares: $rerouted nets to route"
+puts "ECO: $rerouted nets to route"
 
 global_route -end_incremental
 global_connect
@@ -241,23 +220,25 @@ global_connect
 filler_placement $fill_cells
 global_connect
 detailed_route \
-  -output_drc $report_dir/${to}_drc.rpt \
+  -output_drc $report_dir/eco_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 
 for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
-  if {[check_antennas -report_file $report_dir/${to}_antenna_$round.rpt] == 0} {
+  if {[check_antennas -report_file $report_dir/eco_route_antenna_$round.rpt] == 0} {
     break
   }
   remove_fillers
+  set placed [cell_state]
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  legalize_new $cells_before
+  legalize_new $placed
   filler_placement $fill_cells
   global_connect
   detailed_route \
-    -output_drc $report_dir/${to}_drc_$round.rpt \
+    -output_drc $report_dir/eco_route_drc_$round.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
 
-write_stage $to
+write_stage $::env(ECO_TO)
+exit
