@@ -105,6 +105,23 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
+# With both corners in one session, a generated clock's latency mixes them
+# and shows misses that sign-off, a corner at a time, does not. Repair may
+# size a 1.0 cell on an ECO net for such a miss, so every 1.0 cell gets its
+# 1.0 size back.
+set restored 0
+dict for {name state} $cells_before {
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $state 0]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
+    incr restored
+  }
+}
+puts "ECO: $restored 1.0 cells given their 1.0 size back"
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
