@@ -28,7 +28,7 @@ define timed
 	exit $$status
 endef
 
-.PHONY: test signoff-function views signoff all synth synth-modules floorplan pdn place flow scan cts grt route eco final gds \
+.PHONY: test signoff-function views signoff signoff-base all synth synth-modules floorplan pdn place flow scan cts grt route eco final gds \
         final-image congestion-image corner-reports corner-report ci-flow check-sdc-names \
         check-floorplan check-floorplan-fault early image cases check-cases clean-flow
 
@@ -273,11 +273,17 @@ SIGNOFF_OUT := build/signoff/$(if $(BASE_RECORD),full,release)
 
 signoff: views
 	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
+	echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+
+# Release 1.0 alone
+signoff-base: views
+	@failed=0; \
 	signoff run signoff/ocotillo.toml -j 8 $(if $(BASE_RECORD),--record,--release) \
 	  --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
-	echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+	echo "make signoff-base: $$failed steps failed"; [ $$failed -eq 0 ]
 
 # Project checks that signoff does not make
 include checks/checks.mk

@@ -93,8 +93,12 @@ global_route -start_incremental
 repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Pin swaps, clones and buffer removal would rewire held 1.0 nets, so only
-# sizing and buffering are used
-read_spef -corner slow $flow_dir/$from.spef
+# sizing and buffering are used. The second round times on the heavier wires,
+# since sign-off's slow corner read a new read-data path 0.55 ns slower than
+# the nominal wires did.
+if {!([info exists ::env(ECO_TIMING_WIRES)] && $::env(ECO_TIMING_WIRES) eq "heavy")} {
+  read_spef -corner slow $flow_dir/$from.spef
+}
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
