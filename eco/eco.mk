@@ -76,7 +76,7 @@ ECO_ENV   := STAGE_DIR=$(abspath $(ECO_FLOW))
 
 eco-patch:  $(ECO_FLOW)/e2_spares.odb
 eco-repair: $(ECO_FLOW)/e3_repair.odb
-eco-timing: $(ECO_FLOW)/e4_timing.odb
+eco-hold:   $(ECO_FLOW)/e4_hold.odb
 eco-final:  $(ECO_FLOW)/9_final.odb
 eco-gds:    $(ECO_FLOW)/9_final.gds
 
@@ -87,22 +87,20 @@ $(ECO_FLOW)/e2_spares.odb: $(ECO_START) $(ECO_SYNTH)/patch.json eco/patch.tcl ec
 	$(call timed,eco_3_patch,$(ECO_ENV) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_SYNTH)/patch.json \
 	  ECO_TO=e2_spares $(OPENROAD) eco/patch.tcl)
 
-# Slew, capacitance and setup at slow on heavier wires, and hold at fast, in
-# one session
+# Slew, capacitance and setup at slow on heavier wires, then hold at fast
 $(ECO_FLOW)/e3_repair.odb: $(ECO_FLOW)/e2_spares.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,eco_5_extract,$(ECO_ENV) FLOW_CORNER=slow EXTRACT_STAGE=e2_spares $(OPENROAD) flow/extract_margin.tcl)
-	$(call timed,eco_5_repair,$(ECO_ENV) FLOW_CORNER="slow fast" ECO_FROM=e2_spares ECO_TO=e3_repair \
+	$(call timed,eco_5_setup,$(ECO_ENV) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=e2_spares ECO_TO=e3_repair \
 	  $(OPENROAD) eco/repair.tcl)
 
-# A second round repairs setup on the heavier wires
-$(ECO_FLOW)/e4_timing.odb: $(ECO_FLOW)/e3_repair.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
-	$(call timed,eco_6_extract,$(ECO_ENV) FLOW_CORNER=slow EXTRACT_STAGE=e3_repair $(OPENROAD) flow/extract_margin.tcl)
-	$(call timed,eco_6_timing,$(ECO_ENV) FLOW_CORNER="slow fast" ECO_TIMING_WIRES=heavy ECO_FROM=e3_repair \
-	  ECO_TO=e4_timing $(OPENROAD) eco/repair.tcl)
+$(ECO_FLOW)/e4_hold.odb: $(ECO_FLOW)/e3_repair.odb eco/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,eco_6_extract,$(ECO_ENV) FLOW_CORNER=fast EXTRACT_STAGE=e3_repair $(OPENROAD) flow/extract.tcl)
+	$(call timed,eco_6_hold,$(ECO_ENV) FLOW_CORNER=fast ECO_CHECK=hold ECO_FROM=e3_repair ECO_TO=e4_hold \
+	  $(OPENROAD) eco/repair.tcl)
 
 # The final stage of the flow reads 8_skew
-$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/e4_timing.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
-	cp $(ECO_FLOW)/e4_timing.odb $(ECO_FLOW)/8_skew.odb
+$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/e4_hold.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+	cp $(ECO_FLOW)/e4_hold.odb $(ECO_FLOW)/8_skew.odb
 	$(call timed,eco_7_final,$(ECO_ENV) $(OPENROAD) flow/final.tcl)
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py
@@ -157,5 +155,5 @@ eco-signoff: eco-views eco-splice-check
 
 .PHONY: eco-views eco-signoff
 
-.PHONY: eco-source eco-function eco-synth eco-splice eco-splice-check eco-splice-check-fault eco-patch eco-repair eco-timing \
+.PHONY: eco-source eco-function eco-synth eco-splice eco-splice-check eco-splice-check-fault eco-patch eco-repair eco-hold \
         eco-final eco-gds eco-paths eco-image

@@ -186,15 +186,46 @@ proc clock_tree_name {inst} {
 }
 
 # A clock or reset pin takes the net of the nearest register that shares it
-# in the patched netlist. A clock leaf at the fanout limit is passed over,
-# and where none within 100 um has room a leaf buffer is added beside the
-# nearest one. Returns that buffer, if any.
+# in the patched netlist. A clock pin takes it only from a register of the
+# tree that clocks most of them: the macro tree of the same clock arrives
+# about 0.55 ns earlier at the slow corner, which breaks the register-tree
+# skew bound. A clock leaf at the fanout limit is passed over, and where none
+# within 100 um has room a leaf buffer is added beside the nearest one.
+# Returns that buffer, if any.
 set clock_leaves 0
+set register_trees [dict create]
+proc register_tree {candidates} {
+  global register_trees
+  set key [lindex $candidates 0]
+  if {![dict exists $register_trees $key]} {
+    set counts [dict create]
+    foreach name $candidates {
+      dict incr counts [clock_tree_name [find_inst $name]]
+    }
+    set tree ""
+    set most 0
+    dict for {name count} $counts {
+      if {$count > $most} {
+        set tree $name
+        set most $count
+      }
+    }
+    dict set register_trees $key $tree
+  }
+  return [dict get $register_trees $key]
+}
+
 proc connect_near {iterm candidates} {
   global block dbu cts_max_fanout clock_leaves
   set inst [$iterm getInst]
   set here [center $inst]
   set pin [[$iterm getMTerm] getName]
+  if {$pin eq "CLK"} {
+    set tree [register_tree $candidates]
+    set candidates [lmap name $candidates {
+      expr {[clock_tree_name [find_inst $name]] eq $tree ? $name : [continue]}
+    }]
+  }
   set ranked {}
   foreach name $candidates {
     set other [find_inst $name]

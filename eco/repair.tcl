@@ -5,8 +5,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 
-set from $::env(ECO_FROM)
-set to   $::env(ECO_TO)
+set from  $::env(ECO_FROM)
+set to    $::env(ECO_TO)
+set check $::env(ECO_CHECK)
 
 read_stage $from
 set block [ord::get_db_block]
@@ -29,11 +30,17 @@ foreach {layer adjustment} $layer_adjustments {
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# Both corners share one session, since the repair touches only nets of the
-# ECO, all in the clk domain. Design repair reads the heavier wires of the
-# third 1.0 round at the slow corner, timing repair the nominal ones.
-read_spef -corner slow $flow_dir/${from}_margin.spef
-read_spef -corner fast $flow_dir/$from.spef
+# One corner a session, as in the flow: with both loaded, a generated clock's
+# latency mixes them and repair chases misses that sign-off does not see.
+# Setup repair at the slow corner reads the heavier wires of the third 1.0
+# round, since sign-off's slow corner read a new read-data path 0.55 ns slower
+# than the nominal wires did. Hold repair at the fast corner reads the nominal
+# wires.
+if {$check eq "setup"} {
+  read_spef $flow_dir/${from}_margin.spef
+} else {
+  read_spef $flow_dir/$from.spef
+}
 set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
 
 # ------------------------------------------------------------------------------
@@ -41,8 +48,9 @@ set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
 # ------------------------------------------------------------------------------
 
 # Nets of the 1.0 database that meet no ECO cell stay as they are, so that
-# repair buffers and sizes only along the ECO's nets. A 1.0 cell on such a net
-# may be resized, and is then listed among the exceptions of the frozen check.
+# repair buffers and sizes only along the ECO's nets. Setup repair may resize
+# a 1.0 cell on a path through the ECO logic, which is then listed among the
+# exceptions of the frozen check.
 set start_cells [dict create]
 set names [open $flow_dir/start_cells.txt]
 foreach name [split [read $names] "\n"] {
@@ -74,7 +82,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held_nets] nets held, [dict size $free_nets] nets free"
 
-puts "ECO: repair at $corners from $from"
+puts "ECO: $check repair at $corners from $from"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 free_test_mode
@@ -90,40 +98,44 @@ set cells_before [cell_state]
 set nets_before  [net_state]
 global_route -start_incremental
 
-repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-
 # Pin swaps, clones and buffer removal would rewire held 1.0 nets, so only
-# sizing and buffering are used. The second round times on the heavier wires,
-# since sign-off's slow corner read a new read-data path 0.55 ns slower than
-# the nominal wires did.
-if {!([info exists ::env(ECO_TIMING_WIRES)] && $::env(ECO_TIMING_WIRES) eq "heavy")} {
-  read_spef -corner slow $flow_dir/$from.spef
+# sizing and buffering are used
+if {$check eq "setup"} {
+  repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
-report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_timing_passes \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
-# With both corners in one session, a generated clock's latency mixes them
-# and shows misses that sign-off, a corner at a time, does not. Repair may
-# size a 1.0 cell on an ECO net for such a miss, so every 1.0 cell gets its
-# 1.0 size back.
+# Hold repair adds delay buffers and leaves every 1.0 cell at its 1.0 size.
+# The 1.0 cells that setup repair resized are listed for the frozen check.
 set restored 0
+set resized {}
 dict for {name state} $cells_before {
   if {![dict exists $start_cells $name]} {
     continue
   }
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $state 0]} {
+  if {$inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $state 0]} {
+    continue
+  }
+  if {$check eq "setup"} {
+    lappend resized $name
+  } else {
     $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
     incr restored
   }
 }
+set list [open $flow_dir/${to}_resized.txt w]
+puts $list [join $resized "\n"]
+close $list
+puts "ECO: [llength $resized] 1.0 cells resized by setup repair"
 puts "ECO: $restored 1.0 cells given their 1.0 size back"
 
 report_worst_slack -max -digits 3
