@@ -421,19 +421,35 @@ The views leave out the following.
 -------------------
 
 Release 1.0 passed every sign-off check and every check of the project's own
-(Release 1.0 Pass, section 4). The fast-corner hold margin is 0.034 ns, and
-the clk register skew is 0.393 ns at the slow corner against a bound of
-0.45 ns and 0.138 ns at the fast corner against 0.17 ns.
+(Release 1.0 Pass, section 4), and a rebuild from an empty build folder in one
+run gave the same verdict and figures (Release 1.0 Rebuilt in One Run). The
+fast-corner hold margin is 0.034 ns, and the clk register skew is 0.393 ns at
+the slow corner against a bound of 0.45 ns and 0.138 ns at the fast corner
+against 0.17 ns.
+
+Release 1.1 is not signed off. Its first ECO database missed setup by
+0.435 ns at the slow corner on a new read-data path and the clk register
+skew bound at 0.766 ns (Release 1.1 ECO, First Run). Its views, timing
+models, BIST on its netlist and power were not produced, so the hand-off
+views of section 7 are those of release 1.0.
 
 8.2 CENELEC-A guard
 -------------------
 
 A CENELEC-B preamble gives a CENELEC-A energy of 1.58 to 2.06 times its
-CENELEC-B energy. The default guard ratio of 8 (``CORR_MARGIN`` = 3) therefore
+CENELEC-B energy. In release 1.0 the default guard ratio of 8 (``MARGIN`` = 3)
 keeps a CENELEC-B preamble from also raising a CENELEC-A event only through a
-channel tilt of about 5.9 dB (Design Review Record, section 2, row S5). A larger
-``MARGIN`` gives more tilt margin at the cost of CENELEC-A sensitivity. The
-bench tests the preambles at flat levels, and a tilted channel is not tested.
+channel tilt of about 5.9 dB (Design Review Record, row S5), and the reference
+model shows it failing from 1 dB in some runs. Release 1.1 adds the tilt guard
+of the specification's section 7.6.5.1, with which the model reports no
+CENELEC-A event for a CENELEC-B preamble through 20 dB of tilt while
+CENELEC-B detects it, and accepts CENELEC-A in the same runs as release 1.0
+near its low-level edge. The guard gives way where CENELEC-B does not detect
+the preamble (at half the reset lags, 3 of 24 runs at 19 dB) and where
+``Pe(A)`` exceeds 64 times ``Pe(B)``. A CENELEC-A preamble that arrives on the
+same phase together with a CENELEC-B preamble is reported only above that
+ratio. A host that writes ``CORR_MARGIN`` with bits 6:4 at 0 turns the tilt
+guard off.
 
 8.3 Surviving mutants
 ---------------------
@@ -452,9 +468,17 @@ kit clock gate are outside the proofs.
 ---------------
 
 In the release pass the equivalence check of the RTL against the routed
-netlist passed with ``scan_en`` held at 0, but 98 of 20,948 compare points,
-bits of ``u_fft16.partial_high`` among them, rest on 20,000 random cycles and
-not on a proof (Release 1.0 Pass, section 4). The closure pass had proved every
+netlist passed with ``scan_en`` held at 0, but 98 of 20,948 compare points
+rest on 20,000 random cycles and not on a proof (Release 1.0 Pass, section 4),
+as they do in the one-run rebuild. They are all product registers of the
+radix-4 Booth multipliers: ``u_fft16.partial_high`` (21 bits) and
+``partial_low`` (16), ``u_filter_bank.partial_high`` and ``partial_low`` (18
+each), ``u_impulse_blanker.scaled_q`` (15) and
+``u_preamble_correlator.sample`` (10). Sign-off's RTL comparison cannot prove
+a multiplier that synthesis restructured, and a proof by ABC of the whole
+netlist against a second synthesis without Booth encoding had not ended after
+20 minutes. The ECO's own comparison of the routed netlist with the spliced
+netlist proved every compare point (Release 1.1 ECO, First Run). The closure pass had proved every
 point on its own netlist. The scan paths that ``scan_en`` selects are outside
 the check and rest on the shift simulation of every chain.
 

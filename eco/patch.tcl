@@ -248,6 +248,9 @@ check_placement -verbose
 
 set moved {}
 foreach inst $new_insts {
+  if {![dict exists $positions $inst]} {
+    continue
+  }
   lassign [dict get $positions $inst] x y
   lappend moved [expr {[distance [list $x $y] [center $inst]] / double($dbu)}]
 }

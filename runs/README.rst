@@ -23,6 +23,8 @@ second full pass               5fdacd3  GDS, signoff         0.000       0.000  
 closure pass                   25e129d  GDS, signoff         0.000       0.000       0.063       0         0/0    915,468         53.5%
 release pass, record run       3989775  GDS, signoff         0.000       0.000       0.034       0         0/0    916,983         53.5%
 release run, release bars      6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
+1.0 rebuilt in one run         6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
+1.1 ECO, first run             43c3e15  GDS, signoff slack   -0.435      -1.337      0.031       0         0/-    -               53.9%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -41,6 +43,12 @@ The records below give the cause and the fix for each.
   closed slew, capacitance and the fast corner's clock skew, the sign-off
   figures, the BIST on the release netlist, the read-back of the views and the
   release run.
+- ``rebuild.rst``: release 1.0 rebuilt from an empty build folder in one
+  ``make signoff RELEASE=1``, with the time of each stage and the verdict.
+- ``eco.rst``: the first run of the release 1.1 ECO on that database, its
+  figures against 1.0, the sign-off miss and the clock-tree check, and the
+  fixes that followed. ``eco.png`` is its layout with the ECO cells (green)
+  and the spare cells (yellow) marked.
 - ``signoff.csv``: the main figures of the release pass, written by
   ``signoff run --record``.
 - ``routed.png``: the release pass's layout. ``congestion.png``: the

@@ -181,3 +181,50 @@ multipliers in two register stages, and each unit keeps per-phase state for
 three phases. A notch section takes about 3,970 cells against the 1,900 of the
 plan. The core and die of section 10.3 are sized from the area of this
 netlist, so the larger count is already in the outline.
+
+10.9 Release 1.1 ECO and spare cells
+------------------------------------
+
+Release 1.1 is a functional ECO on the routed release 1.0 database, with the
+outline, pads, pad order and every 1.0 cell in place. The patched RTL is
+synthesized with the 1.0 script, and ``eco/splice.py`` finds the registers
+whose next state changed (the guard register and bits 4 to 6 of the
+correlator's read data) and the six added registers (``tilt`` and ``held``).
+Their fan-in cones are copied from the patched netlist into the 1.0 netlist
+and the database, reusing a 1.0 net wherever a proof shows it equal, and the
+1.0 gates left without loads are removed. Each new cell starts at the mean of
+the cells it connects to and is legalized into the nearest free sites with
+every 1.0 cell locked. An added register takes the clock and reset nets of the
+nearest register that shares them in the patched netlist, on a clock leaf
+with fewer than 8 sinks or on a new leaf buffer beside it, and goes into the
+shortest scan chain ahead of the nearest flop of the same clock tree.
+Repair then sizes and buffers only along nets that meet an ECO cell. Setup
+is repaired at the slow corner on wires 25% heavier in capacitance and 10% in
+resistance than the nominal rules, where a 1.0 cell on a path through the
+ECO logic may be resized and is then listed for the frozen check, and hold at
+the fast corner, where every 1.0 cell keeps its size.
+
+Spare cells for later metal-only changes go in after the ECO cells. Their
+budget is 6,000 um2, or what the ECO leaves under 54% of the core if that is
+less. A group holds one each of ``inv_2``, ``buf_4``, ``nand2_1``,
+``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and
+``mux2_1`` with a tie-low cell on every input, and every fourth group a scan
+flop. The groups follow the logic density, since every n-th logic cell of the
+1.0 design in name order anchors one, and none lies within 40 um of a macro,
+which keeps them out of the macro interface rows. The keep-out has no rows.
+Gates and ties are marked do not touch. A spare flop has only D tied. Its
+clock, reset and scan connections are made as for an added register, so that
+every flop stays in a chain on ``refclk`` and the clock-tree check keeps
+every register. The first ECO run (Release 1.1 ECO, First Run) placed the
+spares as below, and ``build/eco/flow/spares.txt`` lists every cell with its
+place.
+
+===========================  ==========================================
+Item                         Release 1.1 ECO run
+===========================  ==========================================
+groups                       46, 12 of them with a flop
+cells                        518, 5,937 um2
+utilization before spares    53.66% (after the ECO cells)
+utilization with spares      53.89%, before repair of the ECO nets
+scan chains                  1,624, 1,623, 1,623 and 1,623 flops
+===========================  ==========================================

@@ -15,8 +15,17 @@ Release 1.0 is commit 6e7f839. Its release run (`make signoff RELEASE=1` in
 a clean clone of that commit) ended with **SIGNOFF PASS ocotillo: 30 passed**
 under the release bars, every recorded figure equal to the record, and every
 check of the project's own passes, the clk register skew at both corners
-included. The record run before it (`make signoff` at 3989775 on the same
-database) gave SIGNOFF PASS on 29 checks. `signoff/pending` is empty.
+included. The same command in a clean clone of 6e7f839 with an empty build
+folder rebuilt release 1.0 in one run of 4 hours 8 minutes and gave the same
+verdict with all 18 recorded figures equal (`runs/rebuild.rst`).
+
+**Release 1.1 is not signed off.** It is a functional ECO on the routed 1.0
+database that adds the CENELEC-A tilt guard (design review row S5). The
+patched RTL, model, cases and bench pass, and the ECO database has been built
+once, but its sign-off run missed setup by 0.435 ns at the slow corner on a
+new read-data path and the project's clock-tree check failed at 0.766 ns of
+skew (`runs/eco.rst`). The scripts now hold fixes for both, which no run has
+tried yet. `signoff/pending` lists the open items.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
@@ -91,6 +100,41 @@ counterexample for a status flop held through the reset and for a collar fail
 bit without a reset. The macro itself, test mode with its reset bypass, and the
 kit clock gate (modelled as a latch and an AND gate) are not proven.
 
+## Release 1.1
+
+Release 1.0 lets a CENELEC-B preamble also raise a CENELEC-A event once the
+line tilts channel 1 over channel 2 by a few dB, so a concentrator would
+report a CENELEC-A transmitter that is not there. Release 1.1 refuses a
+CENELEC-A reversal while CENELEC-B of the same phase waits after a plateau or
+has detected, unless the CENELEC-A energy exceeds the CENELEC-B energy
+shifted by the new `TILT` field (bits 6:4 of `CORR_MARGIN`, reset 6). The
+specification's section 7.6.5.1 gives the rule and the interface
+specification's section 8 the register change.
+
+The change is made as after tape-out. The 1.0 RTL, bench and scripts stay as
+they are, so that make still rebuilds the 1.0 database, and the RTL and bench
+change is `eco/guard.patch`, which make applies to a copy in
+`build/eco/src`. The patched RTL is synthesized with the 1.0 script,
+`eco/splice.py` copies the changed registers' cones into the 1.0 netlist and
+proves the result equal to the patched synthesis, and the database stages in
+`eco/` place the new cells and 518 spare cells (46 groups with 12 scan flops,
+5,937 um2) around the locked 1.0 cells, route the changed nets and repair them
+(specification, section 10.9). `signoff/ocotillo_eco.toml` signs the result
+off with the same locked limits, a `[frozen]` table against the 1.0 database
+and the goal `bench_tilt_db` of at least 10.
+
+| Target | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| CENELEC-A event for a tilted CENELEC-B preamble | from 1 dB in the model | none through 20 dB in the model, 8 seeds a step; none in the bench's cases up to 20 dB (`bench_tilt_db` 20) | `model/tilt_sweep.py`; patched bench, commit 8c1401a |
+| CENELEC-A at its low-level edge | accepted in 8 of 10 runs at 9 dB | the same runs | `model/tilt_sweep.py` |
+| Bench, coverage, mutants | pass | 12 runs pass, lines 98.2%, branches 98.0%, mutants 28 of 30 and 20 of 20 | `make eco-function` |
+| Equivalence | pass, 98 points on random simulation | equiv with the spliced netlist passed | ECO run, `runs/eco.rst` |
+| Frozen outline, ports, pins, placement, clock tree | - | passed with the removed cells and new sinks listed | ECO run |
+| Setup, slow corner | met | -0.435 ns on `correlator_rdata[4]` | ECO run |
+| clk register skew, slow | 0.393 ns against 0.45 | 0.766 ns | ECO run, `make own-checks` |
+| Utilization | 53.51% | 53.89% with the spares | ECO run |
+| Scan | four chains within 2% | 1,624, 1,623, 1,623 and 1,623 flops, every chain shifts intact | ECO run |
+
 ## What is closed and open
 
 Closed: the specification, the reference model, the RTL of every unit (frozen),
@@ -103,8 +147,14 @@ ECO rounds, seal ring and fill, and the hand-off views with their read-back.
 
 Open or left as estimates: 98 equivalence compare points rest on random
 simulation rather than a proof, the power and BIST figures rest on models of
-the SRAMs, and the CENELEC-A guard holds through about 5.9 dB of channel tilt
-(design review row S5). The integration notes list these limits.
+the SRAMs, and the release 1.0 CENELEC-A guard holds only through a few dB of
+channel tilt (design review row S5). The integration notes list these limits.
+
+Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
+splice and its check, and the ECO stages are done. Open are the ECO
+database's setup and clock-tree skew, a run of the ECO stages with their
+fixes, the ECO's full sign-off and its record, the own checks, BIST and views
+on the ECO database, and `make signoff` from a clean checkout for 1.1.
 
 ## Building
 
@@ -125,7 +175,9 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make pad-table` | the pad order table from the final database |
 | `make corner-reports` | timing reports of the final database, each mode at each corner |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF, stand-alone SDC per mode; `make views-check` reads each back |
-| `make signoff` | the whole chip from a clean checkout, then `signoff run --record` on every check and the project's own checks; `RELEASE=1` applies the release bars once the record is committed |
+| `make signoff-base` | release 1.0: the whole chip from a clean checkout, `signoff run --release` against its committed record and the project's own checks (`BASE_RECORD=1` records it again) |
+| `make eco-gds` | release 1.1: the patched copy, its synthesis, the netlist splice and the ECO stages on the 1.0 database, to `build/eco/flow/9_final.gds` |
+| `make signoff` | both releases: `signoff-base`, then the ECO with `signoff run --record` on `signoff/ocotillo_eco.toml`, its own checks, BIST on its netlist and its views read back; `RELEASE=1` applies the release bars to the ECO once its record is committed |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command is `make test`. It ends with a line `N passed, N failed`.
