@@ -152,6 +152,13 @@ TopMetal2 spacing check and the scan shift check passed (four chains of
   repaired in a slow-only session on the heavier wires, with 1.0 cells on
   paths through the ECO logic free to be resized and listed for the frozen
   check, and hold in a fast-only session.
+- A second run with these scripts started at 16:33 UTC. Its patch stage put
+  every added register on a leaf of the register tree (one through a new leaf
+  buffer), and its setup repair, with the heavier wires at the slow corner
+  alone, ended with no negative setup slack in the flow's own timing (77
+  buffers on 50 nets over the fanout limit, 17 gates sized, 10 of them 1.0
+  cells). Its routing, hold repair and sign-off had not ended when this
+  record was written.
 
 The ECO's gate-level bench, BIST on the ECO netlist, views and their
 read-back, power, IR drop, DRC and LVS were not run on this database.

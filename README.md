@@ -24,8 +24,10 @@ database that adds the CENELEC-A tilt guard (design review row S5). The
 patched RTL, model, cases and bench pass, and the ECO database has been built
 once, but its sign-off run missed setup by 0.435 ns at the slow corner on a
 new read-data path and the project's clock-tree check failed at 0.766 ns of
-skew (`runs/eco.rst`). The scripts now hold fixes for both, which no run has
-tried yet. `signoff/pending` lists the open items.
+skew (`runs/eco.rst`). The scripts now hold fixes for both. A second ECO run
+with them had placed its registers on the register tree of `clk` and
+repaired setup on the heavier wires when this was written, and its sign-off
+is not part of this record. `signoff/pending` lists the open items.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
