@@ -429,7 +429,9 @@ against 0.17 ns.
 
 Release 1.1 is not signed off. Its first ECO database missed setup by
 0.435 ns at the slow corner on a new read-data path and the clk register
-skew bound at 0.766 ns (Release 1.1 ECO, First Run). Its views, timing
+skew bound at 0.766 ns. The second met timing in every mode and corner and
+the skew bounds (0.393 ns slow, 0.166 ns fast), but its full sign-off has not
+run (Release 1.1 ECO, First Run, section 5). Its views, timing
 models, BIST on its netlist and power were not produced, so the hand-off
 views of section 7 are those of release 1.0.
 

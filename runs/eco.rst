@@ -154,11 +154,23 @@ TopMetal2 spacing check and the scan shift check passed (four chains of
   check, and hold in a fast-only session.
 - A second run with these scripts started at 16:33 UTC. Its patch stage put
   every added register on a leaf of the register tree (one through a new leaf
-  buffer), and its setup repair, with the heavier wires at the slow corner
-  alone, ended with no negative setup slack in the flow's own timing (77
-  buffers on 50 nets over the fanout limit, 17 gates sized, 10 of them 1.0
-  cells). Its routing, hold repair and sign-off had not ended when this
-  record was written.
+  buffer). Its setup repair, with the heavier wires at the slow corner alone,
+  took 1,695 s with routing (77 buffers on 50 nets over the fanout limit, 17
+  gates sized, 10 of them 1.0 cells), and its hold repair at the fast corner
+  found nothing to change. Sign-off on a copy of its repaired database
+  (``--only slack,electrical,frozen``) and the clock-tree check gave the lines
+  below. The frozen check failed only because the generated exceptions list
+  all ten resized 1.0 cells and seven of them did not move.
 
-The ECO's gate-level bench, BIST on the ECO netlist, views and their
-read-back, power, IR drop, DRC and LVS were not run on this database.
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 78 s
+         fail listed: 7 frozen.except names that match no change: _39710_, _39805_,
+         _39823_, _41372_, _58730_ and 2 more
+   PASS  electrical   28 of 28 items passed, 99 s
+   PASS  slack        57 of 57 items passed, 99 s
+   slow   func   clk       registers   6098     2.233     2.626    0.393  pass
+   fast   func   clk       registers   6098     1.028     1.194    0.166  pass
+
+The full sign-off of the second run, its own checks beside the clock tree,
+BIST on its netlist and its views were not run.

@@ -22,12 +22,13 @@ verdict with all 18 recorded figures equal (`runs/rebuild.rst`).
 **Release 1.1 is not signed off.** It is a functional ECO on the routed 1.0
 database that adds the CENELEC-A tilt guard (design review row S5). The
 patched RTL, model, cases and bench pass, and the ECO database has been built
-once, but its sign-off run missed setup by 0.435 ns at the slow corner on a
-new read-data path and the project's clock-tree check failed at 0.766 ns of
-skew (`runs/eco.rst`). The scripts now hold fixes for both. A second ECO run
-with them had placed its registers on the register tree of `clk` and
-repaired setup on the heavier wires when this was written, and its sign-off
-is not part of this record. `signoff/pending` lists the open items.
+twice. The first run missed setup by 0.435 ns at the slow corner on a new
+read-data path and the project's clock-tree check failed at 0.766 ns of
+skew. The second run, with the fixes of commit a13741f, passed sign-off's
+slack check in every mode and corner, its electrical check, and the clock-tree
+check at 0.393 ns (slow) and 0.166 ns (fast); its frozen check failed only on
+seven listed exceptions that match no change, and its full sign-off, views
+and BIST have not run (`runs/eco.rst`). `signoff/pending` lists the open items.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
@@ -132,8 +133,8 @@ and the goal `bench_tilt_db` of at least 10.
 | Bench, coverage, mutants | pass | 12 runs pass, lines 98.2%, branches 98.0%, mutants 28 of 30 and 20 of 20 | `make eco-function` |
 | Equivalence | pass, 98 points on random simulation | equiv with the spliced netlist passed | ECO run, `runs/eco.rst` |
 | Frozen outline, ports, pins, placement, clock tree | - | passed with the removed cells and new sinks listed | ECO run |
-| Setup, slow corner | met | -0.435 ns on `correlator_rdata[4]` | ECO run |
-| clk register skew, slow | 0.393 ns against 0.45 | 0.766 ns | ECO run, `make own-checks` |
+| Setup and hold, every mode and corner | met | first run -0.435 ns on `correlator_rdata[4]`; second run met (slack 57 of 57) | ECO runs, sign-off slack |
+| clk register skew | 0.393 ns slow, 0.138 ns fast | first run 0.766 ns slow; second run 0.393 ns slow, 0.166 ns fast | ECO runs, `make check-clock-tree` |
 | Utilization | 53.51% | 53.89% with the spares | ECO run |
 | Scan | four chains within 2% | 1,624, 1,623, 1,623 and 1,623 flops, every chain shifts intact | ECO run |
 
@@ -153,10 +154,11 @@ the SRAMs, and the release 1.0 CENELEC-A guard holds only through a few dB of
 channel tilt (design review row S5). The integration notes list these limits.
 
 Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
-splice and its check, and the ECO stages are done. Open are the ECO
-database's setup and clock-tree skew, a run of the ECO stages with their
-fixes, the ECO's full sign-off and its record, the own checks, BIST and views
-on the ECO database, and `make signoff` from a clean checkout for 1.1.
+splice and its check, and the ECO stages are done, and the second ECO run
+meets timing and the clock-tree bounds. Open are the frozen check's
+exception list, the ECO's full sign-off and its record, the own checks, BIST
+and views on the ECO database, and `make signoff` from a clean checkout for
+1.1.
 
 ## Building
 
