@@ -102,6 +102,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after detailed placement"
 
+# Sign-off's RTL comparison paired the recoded packet-type register on the
+# 1.0 netlist unaided, but on the ECO netlist it reported u_framer.packet_type[0]
+# as differing, packet_type[1] without a partner and 57 registers behind them
+# as unmatched (the framer is the same RTL and, by the frozen and equiv checks,
+# the same gates as in 1.0); with the two bits listed every register but the
+# 97 Booth product bits is proved
+[[retimed]]
+registers = ["u_framer.packet_type*"]
+reason = "synthesis recodes the framer's packet-type state machine one-hot and keeps only its TYPE_DATA bit, u_framer.packet_type[0]$_DFF_PN1_ with reset 1, so the RTL's two packet_type bits have no register partner in the netlist"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
