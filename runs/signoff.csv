@@ -15,3 +15,20 @@ ocotillo,setup_slack_ns,0
 ocotillo,synth_cells,40853
 ocotillo,timed_endpoints,54322
 ocotillo,wire_length_um,2.54199e+06
+ocotillo_eco,bench_bist_cycles,2584
+ocotillo_eco,bench_link_load_pct,23.3
+ocotillo_eco,bench_sample_cycles,112
+ocotillo_eco,bench_tilt_db,20
+ocotillo_eco,cell_area_um2,927850
+ocotillo_eco,core_area_um2,2.59861e+06
+ocotillo_eco,die_area_um2,5.44756e+06
+ocotillo_eco,excepted_endpoints,160
+ocotillo_eco,exceptions,15
+ocotillo_eco,hold_slack_ns,0.034818
+ocotillo_eco,max_delays_ns,7.44048
+ocotillo_eco,period_ns,7.44048
+ocotillo_eco,power_mw,39.489
+ocotillo_eco,setup_slack_ns,0
+ocotillo_eco,synth_cells,41265
+ocotillo_eco,timed_endpoints,54448
+ocotillo_eco,wire_length_um,2.60498e+06
