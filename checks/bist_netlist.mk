@@ -13,9 +13,12 @@ FINAL_NETLIST ?= build/flow/9_final.v
 FINAL_DB      ?= build/flow/9_final.odb
 FINAL_SPEF    ?=
 
-# vvp ignores SIGTERM while it reads an SDF, so a kill follows the timeout
+# vvp ignores SIGTERM while it reads an SDF, so a kill follows the timeout.
+# A run with SDF took 831 to 895 s at the slow corner on the release 1.1
+# netlist with sign-off beside it, and the fast corner, with more wire delays
+# kept, did not end in 900 s; a run without SDF takes about 10 s.
 BIST_OPENROAD := timeout 1800 openroad -no_init -exit
-BIST_SIM_TIME := timeout -k 30 900
+BIST_SIM_TIME := timeout -k 30 2700
 
 # One stuck bit a macro, spread over the word widths 16, 32 and 48
 BIST_FAULTS := u_hist_a:0 u_hist_b:7 u_hist_c:15 u_coef:9 u_delay_a:47 u_delay_b:5 \
