@@ -94,7 +94,9 @@ S5     A CENELEC-B preamble gives a CENELEC-A energy   medium    release 1.1 add
 ================================
 
 The plan of the functional ECO was read against the released design, looking
-for faults between its parts. Each finding below was folded into the plan.
+for faults between its parts. Each finding below was folded into the plan. In
+the release 1.1 run (Release 1.1 ECO) every check in the last column passed
+on the ECO database.
 
 =====  ==============================================  ========  ==============================================  ==========================================
 Row    Failing case                                    Severity  Fix                                             Covered by

@@ -427,13 +427,15 @@ fast-corner hold margin is 0.034 ns, and the clk register skew is 0.393 ns at
 the slow corner against a bound of 0.45 ns and 0.138 ns at the fast corner
 against 0.17 ns.
 
-Release 1.1 is not signed off. Its first ECO database missed setup by
-0.435 ns at the slow corner on a new read-data path and the clk register
-skew bound at 0.766 ns. The second met timing in every mode and corner and
-the skew bounds (0.393 ns slow, 0.166 ns fast), but its full sign-off has not
-run (Release 1.1 ECO, First Run, section 5). Its views, timing
-models, BIST on its netlist and power were not produced, so the hand-off
-views of section 7 are those of release 1.0.
+Release 1.1 passed every sign-off check of its own configuration, the frozen
+check against the 1.0 database among them, and every check of the project's
+own on the ECO database (Release 1.1 ECO, sections 4 and 6), and then the
+release bars against its committed record. The
+clk register skew is 0.393 ns at the slow corner and 0.166 ns at the fast
+corner, against 0.17 ns, and the fast-corner hold margin 0.035 ns. The hand-off
+views of section 7 were rebuilt from the ECO database and read back. The 1.1
+release was built as the 1.0 rebuild followed by ``make eco-signoff`` on its
+database, not as one ``make signoff`` from an empty build folder.
 
 8.2 CENELEC-A guard
 -------------------
@@ -479,8 +481,12 @@ each), ``u_impulse_blanker.scaled_q`` (15) and
 ``u_preamble_correlator.sample`` (10). Sign-off's RTL comparison cannot prove
 a multiplier that synthesis restructured, and a proof by ABC of the whole
 netlist against a second synthesis without Booth encoding had not ended after
-20 minutes. The ECO's own comparison of the routed netlist with the spliced
-netlist proved every compare point (Release 1.1 ECO, First Run). The closure pass had proved every
+20 minutes. In release 1.1 the equivalence check proved every compare point
+of the routed netlist against the spliced netlist, and the RTL comparison
+left 97 of these product bits to random simulation and proved every other
+point against the patched RTL, with the
+framer's recoded ``packet_type`` register listed so that the comparison pairs
+it (Release 1.1 ECO, section 4). The closure pass had proved every
 point on its own netlist. The scan paths that ``scan_en`` selects are outside
 the check and rest on the shift simulation of every chain.
 
@@ -489,7 +495,8 @@ the check and rest on the shift simulation of every chain.
 
 The memory BIST ran on the release netlist, clean and with a stuck bit in
 each macro, and clean with SDF at the slow and fast corners. Every run passed
-(Release 1.0 Pass, section 5).
+(Release 1.0 Pass, section 5). The same runs passed on the release 1.1
+netlist (Release 1.1 ECO, section 6).
 
 8.6 Figures that rest on SRAM models
 ------------------------------------

@@ -25,6 +25,7 @@ release pass, record run       3989775  GDS, signoff         0.000       0.000  
 release run, release bars      6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
 1.0 rebuilt in one run         6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
 1.1 ECO, first run             43c3e15  GDS, signoff slack   -0.435      -1.337      0.031       0         0/-    -               53.9%
+1.1 ECO, release 1.1 run       5b3a649  GDS, signoff         0.000       0.000       0.035       0         0/0    927,850         53.9%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -45,12 +46,14 @@ The records below give the cause and the fix for each.
   release run.
 - ``rebuild.rst``: release 1.0 rebuilt from an empty build folder in one
   ``make signoff RELEASE=1``, with the time of each stage and the verdict.
-- ``eco.rst``: the first run of the release 1.1 ECO on that database, its
-  figures against 1.0, the sign-off miss and the clock-tree check, and the
-  fixes that followed. ``eco.png`` is its layout with the ECO cells (green)
-  and the spare cells (yellow) marked.
-- ``signoff.csv``: the main figures of the release pass, written by
-  ``signoff run --record``.
+- ``eco.rst``: the release 1.1 ECO on that database: the run of every ECO
+  stage, the patched bench on the 1.0 RTL, the changed cells and nets with
+  the figures against 1.0, sign-off, the worst paths through the ECO logic,
+  the own checks, BIST and views, and the earlier ECO runs with their fixes.
+  ``eco.png`` is the release 1.1 layout with the ECO cells (green) and the
+  spare cells (yellow) marked.
+- ``signoff.csv``: the main figures of the release pass (``ocotillo``) and of
+  the release 1.1 run (``ocotillo_eco``), written by ``signoff run --record``.
 - ``routed.png``: the release pass's layout. ``congestion.png``: the
   congestion map of the closure pass's global route, which the release pass
   kept.

@@ -215,16 +215,18 @@ which keeps them out of the macro interface rows. The keep-out has no rows.
 Gates and ties are marked do not touch. A spare flop has only D tied. Its
 clock, reset and scan connections are made as for an added register, so that
 every flop stays in a chain on ``refclk`` and the clock-tree check keeps
-every register. The first ECO run (Release 1.1 ECO, First Run) placed the
+every register. The release 1.1 run (Release 1.1 ECO, section 1) placed the
 spares as below, and ``build/eco/flow/spares.txt`` lists every cell with its
 place.
 
 ===========================  ==========================================
-Item                         Release 1.1 ECO run
+Item                         Release 1.1 run
 ===========================  ==========================================
 groups                       46, 12 of them with a flop
 cells                        518, 5,937 um2
 utilization before spares    53.66% (after the ECO cells)
 utilization with spares      53.89%, before repair of the ECO nets
-scan chains                  1,624, 1,623, 1,623 and 1,623 flops
+utilization after repair     53.93%
+scan chains                  1,624, 1,623, 1,623 and 1,623 flops (1,624,
+                             1,623, 1,623 and 1,622 shift cycles)
 ===========================  ==========================================

@@ -19,16 +19,20 @@ included. The same command in a clean clone of 6e7f839 with an empty build
 folder rebuilt release 1.0 in one run of 4 hours 8 minutes and gave the same
 verdict with all 18 recorded figures equal (`runs/rebuild.rst`).
 
-**Release 1.1 is not signed off.** It is a functional ECO on the routed 1.0
-database that adds the CENELEC-A tilt guard (design review row S5). The
-patched RTL, model, cases and bench pass, and the ECO database has been built
-twice. The first run missed setup by 0.435 ns at the slow corner on a new
-read-data path and the project's clock-tree check failed at 0.766 ns of
-skew. The second run, with the fixes of commit a13741f, passed sign-off's
-slack check in every mode and corner, its electrical check, and the clock-tree
-check at 0.393 ns (slow) and 0.166 ns (fast); its frozen check failed only on
-seven listed exceptions that match no change, and its full sign-off, views
-and BIST have not run (`runs/eco.rst`). `signoff/pending` lists the open items.
+Release 1.1 is a functional ECO on the routed 1.0 database that adds the
+CENELEC-A tilt guard (design review row S5). `make eco-signoff` in a clean
+clone of commit 5b3a649, whose build folder held only the 1.0 database of the
+one-run rebuild, built every ECO stage, and sign-off on its database at commit
+18ea200 gave **SIGNOFF PASS ocotillo_eco: 29 passed** with `--record`, the
+frozen check against the 1.0 database included. With that record committed,
+`signoff run --release` on the same database gave **SIGNOFF PASS
+ocotillo_eco: 30 passed** under the release bars, the record 19 of 19 equal.
+Every check of the project's own passed on the ECO database, and BIST passed
+on its netlist, clean, with one stuck bit per macro and with SDF at the slow
+and fast corners. The two parts ran apart: one `make signoff` runs both releases
+in about 7 hours at eight threads, and that single run has not
+been made (section "What is closed and open"). `runs/eco.rst` records the
+ECO run.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
@@ -128,15 +132,21 @@ and the goal `bench_tilt_db` of at least 10.
 
 | Target | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
-| CENELEC-A event for a tilted CENELEC-B preamble | from 1 dB in the model | none through 20 dB in the model, 8 seeds a step; none in the bench's cases up to 20 dB (`bench_tilt_db` 20) | `model/tilt_sweep.py`; patched bench, commit 8c1401a |
+| CENELEC-A event for a tilted CENELEC-B preamble | from 1 dB in the model | none through 20 dB in the model, 8 seeds a step; none in the bench's cases up to 20 dB (`bench_tilt_db` 20, goal at least 10) | `model/tilt_sweep.py`; patched bench and gate-level bench, release 1.1 run |
 | CENELEC-A at its low-level edge | accepted in 8 of 10 runs at 9 dB | the same runs | `model/tilt_sweep.py` |
-| Bench, coverage, mutants | pass | 12 runs pass, lines 98.2%, branches 98.0%, mutants 28 of 30 and 20 of 20 | `make eco-function` |
-| Equivalence | pass, 98 points on random simulation | equiv with the spliced netlist passed | ECO run, `runs/eco.rst` |
-| Frozen outline, ports, pins, placement, clock tree | - | passed with the removed cells and new sinks listed | ECO run |
-| Setup and hold, every mode and corner | met | first run -0.435 ns on `correlator_rdata[4]`; second run met (slack 57 of 57) | ECO runs, sign-off slack |
-| clk register skew | 0.393 ns slow, 0.138 ns fast | first run 0.766 ns slow; second run 0.393 ns slow, 0.166 ns fast | ECO runs, `make check-clock-tree` |
-| Utilization | 53.51% | 53.89% with the spares | ECO run |
-| Scan | four chains within 2% | 1,624, 1,623, 1,623 and 1,623 flops, every chain shifts intact | ECO run |
+| Bench, coverage, mutants | pass | 12 runs pass, lines 98.2%, branches 98.0%, mutants 28 of 30 and 20 of 20 | release 1.1 run |
+| Gate-level bench | 20 runs pass | 24 runs pass on the spliced and the final netlist | release 1.1 run |
+| Equivalence | pass, 98 points on random simulation | equiv: every point of the final netlist proved against the spliced netlist; rtl: 6,396 of 6,493 registers proved against the patched RTL, 97 Booth product bits on random simulation, `packet_type` listed as recoded | release 1.1 run |
+| Frozen ports, pins, pin order, outline, placement, clock tree | - | pass: 1,113 cells added, 101 removed, 10 1.0 cells resized and 3 of them moved, 1,585 nets routed again, each exception listed | release 1.1 run |
+| Setup and hold, every mode and corner | met, hold 0.034 ns | met, worst setup 0 ns at a lockup latch, hold 0.035 ns (fast); worst ECO path +0.608 ns setup at slow on nominal wires | release 1.1 run, `make eco-paths` |
+| Slew, capacitance, fanout | none over | none over at any corner | release 1.1 run |
+| clk register skew | 0.393 ns slow, 0.138 ns fast | 0.393 ns slow, 0.166 ns fast (bounds 0.45 and 0.17 ns) | release 1.1 run, `make check-clock-tree` |
+| Utilization | 53.51% | 53.93% with 518 spare cells (5,937 um2) | release 1.1 run |
+| Scan | four chains within 2% | 6,493 flops in four chains 0.06% apart, 12 spare flops among them, each chain shifts intact | release 1.1 run |
+| Power | 39.2 mW (estimate) | 39.5 mW (estimate, SRAMs from the kit's Liberty) | release 1.1 run |
+| IR drop, EM, TopMetal2, DRC, LVS, antenna | pass | pass (0.26% on VDD) | release 1.1 run |
+| Memory BIST on the netlist | pass | clean and one stuck bit per macro pass (2,581 cycles), and clean with SDF at slow and fast | release 1.1 run |
+| Hand-off views | read back | rebuilt from the ECO database and read back | release 1.1 run |
 
 ## What is closed and open
 
@@ -154,11 +164,22 @@ the SRAMs, and the release 1.0 CENELEC-A guard holds only through a few dB of
 channel tilt (design review row S5). The integration notes list these limits.
 
 Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
-splice and its check, and the ECO stages are done, and the second ECO run
-meets timing and the clock-tree bounds. Open are the frozen check's
-exception list, the ECO's full sign-off and its record, the own checks, BIST
-and views on the ECO database, and `make signoff` from a clean checkout for
-1.1.
+splice and its check, the ECO stages with spares, the ECO sign-off with its
+record and its release bars (SIGNOFF PASS, 30 checks), the own checks, BIST and the views on the ECO
+database are done. Open or left as noted:
+
+- One `make signoff` from an empty build folder rebuilds 1.0 and then the
+  ECO, which takes about 7 hours at eight threads. It has run in two parts:
+  the 1.0 part as the one-run rebuild at 6e7f839 (`runs/rebuild.rst`; the 1.0
+  sources are unchanged since), and the ECO part as `make eco-signoff` on that
+  run's database (`runs/eco.rst`).
+- Sign-off's RTL comparison of the ECO netlist needs the framer's recoded
+  `packet_type` bits listed under `[[retimed]]`, which the 1.0 comparison of
+  the same gates did not need; the 97 Booth product bits rest on random
+  simulation, as 98 did in 1.0.
+- The fast-corner clk register skew is 0.166 ns against a bound of 0.17 ns.
+- The patched bench's runs take 72 s and 80 s of RTL simulation in all in
+  the two sign-off runs of release 1.1, over the 40 s that sign-off advises.
 
 ## Building
 
@@ -181,7 +202,8 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF, stand-alone SDC per mode; `make views-check` reads each back |
 | `make signoff-base` | release 1.0: the whole chip from a clean checkout, `signoff run --release` against its committed record and the project's own checks (`BASE_RECORD=1` records it again) |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis, the netlist splice and the ECO stages on the 1.0 database, to `build/eco/flow/9_final.gds` |
-| `make signoff` | both releases: `signoff-base`, then the ECO with `signoff run --record` on `signoff/ocotillo_eco.toml`, its own checks, BIST on its netlist and its views read back; `RELEASE=1` applies the release bars to the ECO once its record is committed |
+| `make eco-signoff` | release 1.1 alone on the 1.0 database in `build/flow`: the ECO stages, `signoff run --record` on `signoff/ocotillo_eco.toml`, its own checks, BIST on its netlist and its views read back; `ECO_RELEASE=1` applies the release bars |
+| `make signoff` | both releases: `signoff-base`, then `eco-signoff`; `RELEASE=1` applies the release bars to the ECO against its committed record |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command is `make test`. It ends with a line `N passed, N failed`.
