@@ -10,10 +10,12 @@ The release 1.1 run is ``make eco-signoff`` in a clean clone of commit
 folder held only the release 1.0 database of the one-run rebuild (Release 1.0
 Rebuilt in One Run): ``build/flow`` and ``build/synth`` of that run, whose RTL,
 bench, constraints, flow scripts and design file are unchanged since. Every
-``build/eco`` result was made by this run. The sign-off step was started again
-at commit 18ea200, once the RTL comparison had needed the listing of section 4,
-and commits 50ae507 and 18ea200 change only ``signoff/pending`` and
-``signoff/ocotillo_eco.toml``, which no stage reads. The table gives each stage
+``build/eco`` result was made by this run. Its sign-off step was stopped once the
+RTL comparison was known to need the listing of section 4, and started again
+at commit 18ea200; commits 50ae507 and 18ea200 change only
+``signoff/pending`` and ``signoff/ocotillo_eco.toml``, which no stage reads.
+The own checks, BIST and the views' read-back then ran by hand in the same
+clone with the variables that ``make eco-signoff`` gives them (section 6). The table gives each stage
 from ``build/logs/times.txt``.
 
 =========================  ==========  ===============================================

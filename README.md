@@ -26,12 +26,12 @@ one-run rebuild, built every ECO stage, and sign-off on its database at commit
 18ea200 gave **SIGNOFF PASS ocotillo_eco: 29 passed** with `--record`, the
 frozen check against the 1.0 database included. With that record committed,
 `signoff run --release` on the same database gave **SIGNOFF PASS
-ocotillo_eco: 30 passed** under the release bars, the record 19 of 19 equal.
+ocotillo_eco: 30 passed** under the release bars, with the record check 19 of 19.
 Every check of the project's own passed on the ECO database, and BIST passed
 on its netlist, clean, with one stuck bit per macro and with SDF at the slow
-and fast corners. The two parts ran apart: one `make signoff` runs both releases
-in about 7 hours at eight threads, and that single run has not
-been made (section "What is closed and open"). `runs/eco.rst` records the
+and fast corners. The two parts ran apart: one `make signoff` runs both
+releases in about 7 hours at eight threads, and that single run has not been
+made (section "What is closed and open"). `runs/eco.rst` records the
 ECO run.
 
 The RTL is frozen together with the die outline: a square die of 2,334 um,
@@ -135,7 +135,7 @@ and the goal `bench_tilt_db` of at least 10.
 | CENELEC-A event for a tilted CENELEC-B preamble | from 1 dB in the model | none through 20 dB in the model, 8 seeds a step; none in the bench's cases up to 20 dB (`bench_tilt_db` 20, goal at least 10) | `model/tilt_sweep.py`; patched bench and gate-level bench, release 1.1 run |
 | CENELEC-A at its low-level edge | accepted in 8 of 10 runs at 9 dB | the same runs | `model/tilt_sweep.py` |
 | Bench, coverage, mutants | pass | 12 runs pass, lines 98.2%, branches 98.0%, mutants 28 of 30 and 20 of 20 | release 1.1 run |
-| Gate-level bench | 20 runs pass | 24 runs pass on the spliced and the final netlist | release 1.1 run |
+| Gate-level bench | 20 runs pass | all 12 runs pass on the spliced and on the final netlist (24 items) | release 1.1 run |
 | Equivalence | pass, 98 points on random simulation | equiv: every point of the final netlist proved against the spliced netlist; rtl: 6,396 of 6,493 registers proved against the patched RTL, 97 Booth product bits on random simulation, `packet_type` listed as recoded | release 1.1 run |
 | Frozen ports, pins, pin order, outline, placement, clock tree | - | pass: 1,113 cells added, 101 removed, 10 1.0 cells resized and 3 of them moved, 1,585 nets routed again, each exception listed | release 1.1 run |
 | Setup and hold, every mode and corner | met, hold 0.034 ns | met, worst setup 0 ns at a lockup latch, hold 0.035 ns (fast); worst ECO path +0.608 ns setup at slow on nominal wires | release 1.1 run, `make eco-paths` |
@@ -165,8 +165,8 @@ channel tilt (design review row S5). The integration notes list these limits.
 
 Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
 splice and its check, the ECO stages with spares, the ECO sign-off with its
-record and its release bars (SIGNOFF PASS, 30 checks), the own checks, BIST and the views on the ECO
-database are done. Open or left as noted:
+record and its release bars (SIGNOFF PASS, 30 checks), the own checks, BIST
+and the views on the ECO database are done. Open or left as noted:
 
 - One `make signoff` from an empty build folder rebuilds 1.0 and then the
   ECO, which takes about 7 hours at eight threads. It has run in two parts:
