@@ -18,6 +18,10 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC         := $(wildcard constraints/*.sdc)
 OPENROAD    := openroad -no_init -exit
 
+# Recipes that run tools and sub-makes in one shell line call make by this
+# name: make -n runs any line that names $(MAKE) itself
+SUBMAKE      = $(MAKE)
+
 # Each step writes its log and the time it took
 define timed
 	@mkdir -p $(LOG_DIR)
@@ -273,8 +277,8 @@ SIGNOFF_OUT := build/signoff/$(if $(BASE_RECORD),full,release)
 
 signoff: views
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
 	echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
 
 # Release 1.0 alone
@@ -282,7 +286,7 @@ signoff-base: views
 	@failed=0; \
 	signoff run signoff/ocotillo.toml -j 8 $(if $(BASE_RECORD),--record,--release) \
 	  --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory own-checks EM_IR_DIR=$(SIGNOFF_OUT)/ir || failed=$$((failed + 1)); \
 	echo "make signoff-base: $$failed steps failed"; [ $$failed -eq 0 ]
 
 # Project checks that signoff does not make

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR         ?= build/views
+SUBMAKE           ?= $(MAKE)
 VIEWS_RECORD      ?= $(VIEWS_DIR)/readback.txt
 VIEWS_CHECK_DIR   ?= build/checks/views
 VIEWS_LOGS        ?= build/logs
@@ -71,7 +72,7 @@ views-check-fault:
 	@rm -f $(VIEWS_FAULT_DIR)/views/ocotillo.lef $(VIEWS_FAULT_DIR)/views/ocotillo_shift.sdc
 	@head -c $$(( $$(stat -c %s $(VIEWS_DIR)/ocotillo.lef) / 2 )) $(VIEWS_DIR)/ocotillo.lef \
 	  > $(VIEWS_FAULT_DIR)/views/ocotillo.lef
-	@if $(MAKE) --no-print-directory -f checks/views.mk views-check VIEWS_DIR=$(VIEWS_FAULT_DIR)/views \
+	@if $(SUBMAKE) --no-print-directory -f checks/views.mk views-check VIEWS_DIR=$(VIEWS_FAULT_DIR)/views \
 	    VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR)/check VIEWS_LOGS=$(VIEWS_FAULT_DIR)/logs \
 	    > $(VIEWS_FAULT_DIR)/views_check.log 2>&1; then \
 	  echo "FAIL views_check_fault  the check passed a cut abstract and a missing SDC"; exit 1; \

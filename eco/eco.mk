@@ -148,9 +148,9 @@ eco-signoff: eco-views eco-splice-check
 	@failed=0; \
 	signoff run signoff/ocotillo_eco.toml -j 8 $(if $(ECO_RELEASE),--release,--record) \
 	  --out $(ECO_SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory bist-netlist bist-netlist-sdf $(ECO_BIST_VARS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_VARS) || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory bist-netlist bist-netlist-sdf $(ECO_BIST_VARS) || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory views-check $(ECO_VIEWS_VARS) || failed=$$((failed + 1)); \
 	echo "ECO sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
 .PHONY: eco-views eco-signoff
