@@ -127,3 +127,71 @@ E5     If the model's guard changes in main, the       high      the model carri
        CI. If it lives only in the patch, committed              only the patched bench lists
        tilt cases fail the case check
 =====  ==============================================  ========  ==============================================  ==========================================
+
+4. Review of the release 1.2 ECO
+================================
+
+Release 1.2 is a metal-only ECO on the release 1.1 database. Its plan was read
+against the released 1.1 design, and each finding below was folded into the
+plan.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+Row    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================================
+M1     ``BLANK_COUNT``, ``BRANCH_SATURATIONS`` and     high      the counter fix covers ``EVENT_DROPS``,         bench ``test=clear_races`` on the four
+       ``BIN_SATURATIONS`` count datapath events with            ``BLANK_COUNT``, ``BRANCH_SATURATIONS`` and     datapath counters
+       the same clear-wins code as ``EVENT_DROPS``               ``BIN_SATURATIONS``, and changes only the next
+       and lose an event in the same way. The three              state of bit 0 under a clear. The interface
+       control counters count only in sequencer                  specification states that the events of the
+       states that issue no register write, so their             control counters never meet a host write
+       events never meet a clear
+M2     Incremental routing on the database also moves  high      the changed nets are routed in a scratch        ``make metal-wires-check`` and the
+       neighbouring nets and clock trunks (release               session read from the DEF, with every           ``signoff`` frozen check (clock tree kept)
+       1.1 rerouted 1,585 nets for about 1,080                   unchanged net held as special wiring, and       on the 1.2 database
+       changed), while the fast-corner clk skew has              their wiring is spliced back. A script
+       4 ps and hold 0.035 ns of room and no repair              compares the wiring of every other net with
+       is allowed                                                release 1.1, and ``nets_rerouted`` equals the
+                                                                 number of changed nets
+M3     A 1.2 start rebuilt in the same run and         high      a committed digest of the 1.1 base layers       the digest check of the start and
+       compared only with itself can differ from the             (instances, masters, places, orientations and   ``make metal-gds-check``.
+       released 1.1 by the place of a cell, and its              the base-layer shapes of the GDS), taken from   ``make metal-digest-fault`` shows both
+       metal masks then do not fit the 1.1 base                  the 1.1 release build. Make refuses a 1.2       failing on a moved cell and an added Activ
+       layers                                                    stage on a start that differs, and the base     shape
+                                                                 layers of the 1.2 GDS are checked against the
+                                                                 digest
+M4     Every tap adds a load to an existing net. A     medium    fanout is a budget of the spare mapping. A tap  the load count of ``eco/metal_map.py`` and
+       tap on a net that already has 8 loads breaks              goes on a proved-equal net with at most 7       ``signoff`` electrical on the 1.2 database
+       the fanout limit of 8, and no buffer may be               loads, or a spare ``sg13g2_buf_4`` takes over
+       added                                                     existing loads
+M5     The 1.1 final netlist holds spare and scan      medium    the splice is compared in functional mode       ``make metal-splice-check`` and
+       flops and lockup latches that the patched                 (``scan_en`` at 0) with the scan-only elements  ``make metal-splice-check-fault``,
+       synthesis lacks, so "equal at every compare               and pins left unpaired, and the inserted stage  ``signoff`` equiv and rtl on the 1.2
+       point" cannot hold as written                             of the sign-off configuration fits a            configuration
+                                                                 files.synth that holds the chains
+=====  ==============================================  ========  ==============================================  ==========================================
+
+The races that release 1.2 fixes are listed below in the same form. In each a
+clearing host write and a hardware event meet in one clk cycle, and the event
+is lost where the host cannot see it.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+Row    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================================
+C1     A detection of phase p in the clk cycle of a    high      fixed in release 1.2: the detection wins, so    bench ``test=clear_races``: a clearing
+       host write that clears bit p of                           the flag is set and the pin goes or stays high  write in the clk cycle of the event and
+       ``DETECT_FLAGS`` is lost. The clear wins, so                                                              one cycle before and after. The cases fail
+       the flag and the ``detect`` pin stay low while                                                            on the 1.1 RTL
+       the event packet goes out
+C2     An event dropped in the clk cycle of a write    medium    fixed in release 1.2: under a clear, bit 0      as C1
+       to ``EVENT_DROPS`` is not counted, because the            takes the event, so the counter reads 1
+       clear wins and the counter reads 0
+C3     A sample blanked in the clk cycle of a write    medium    fixed in release 1.2, as C2                     as C1
+       to ``BLANK_COUNT`` is not counted, in the same
+       way
+C4     A branch output saturated in the clk cycle of   medium    fixed in release 1.2, as C2                     as C1
+       a write to ``BRANCH_SATURATIONS`` is not
+       counted, in the same way
+C5     A bin part saturated in the clk cycle of a      medium    fixed in release 1.2, as C2                     as C1
+       write to ``BIN_SATURATIONS`` is not counted,
+       in the same way
+=====  ==============================================  ========  ==============================================  ==========================================

@@ -24,7 +24,7 @@ clock                               134.4 MHz, setup and hold met in the functio
 worst setup slack between flops     0.239 ns (slow corner)
 worst hold slack                    0.034 ns (fast corner)
 power, workload activity            39.2 mW, of which 15.2 mW in the clock network (estimate,
-                                    section 8.6)
+                                    section 8.7)
 static IR drop                      0.26% on VDD (3.10 mV)
 memory BIST                         2,581 ``refclk`` cycles from the end of the start packet
                                     (section 6.2)
@@ -136,7 +136,7 @@ BIST start            write of 1 to                   the datapath reset with a 
 and with it every register of that domain, so the registers do not wait for a
 clock edge to enter reset. The 160 ns minimum is the specification's figure.
 The four-state reset simulation used that pulse, and the formal proofs of
-section 8.3 hold the reset for 21 clk edges, which it covers. The domain resets
+section 8.4 hold the reset for 21 clk edges, which it covers. The domain resets
 have no pin of their own. If ``hclk`` is stopped when ``rst_n`` rises, the host
 link stays in reset until ``hclk`` has given two edges.
 
@@ -177,7 +177,8 @@ The host brings the chip up in the steps below.
    periods (100 ns). A packet whose first nibble comes after that is always
    heard. An earlier one may be ignored, because capture waits for ``hvalid``
    to be sampled low once after the hclk reset ends.
-3. Read ``CHIP_ID`` (0x0DFE) to check the host link.
+3. Read ``CHIP_ID`` (0x0DFE) to check the host link, and ``REVISION`` and
+   ``CORR_MARGIN`` to identify the release (section 8.3).
 4. Optionally run the memory BIST of section 6.2 and wait for ``bist_done``.
    The run leaves every SRAM undefined, so it comes before the coefficients.
 5. Load the 256 prototype coefficients. Write ``COEF_ADDRESS`` = 0, then write
@@ -455,7 +456,39 @@ same phase together with a CENELEC-B preamble is reported only above that
 ratio. A host that writes ``CORR_MARGIN`` with bits 6:4 at 0 turns the tilt
 guard off.
 
-8.3 Surviving mutants
+8.3 Release 1.2
+---------------
+
+Release 1.2 is a metal-only change of the release 1.1 layout, built from its
+spare cells. Every cell of release 1.1 keeps its place and only metal layers
+and vias change, so the base-layer masks of release 1.1 are reused. Pins,
+packets and the register map are as in release 1.1, apart from the two changes
+below.
+
+In releases 1.0 and 1.1 a host write that cleared ``DETECT_FLAGS``,
+``EVENT_DROPS``, ``BLANK_COUNT``, ``BRANCH_SATURATIONS`` or
+``BIN_SATURATIONS`` won over an event in the same clk cycle. The event was then
+lost without a trace in the registers, and a detection lost in this way still
+sent its event packet but left its ``detect`` pin low. Release 1.2 lets the
+event win, so the flag and the pin are set and a counter reads 1 after the
+clear. The control counters keep their behaviour, because their events never
+meet a clearing write. Section 6 of the interface specification gives the
+outcomes, and host software needs no change.
+
+Release 1.2 also adds the read-only ``REVISION`` register at control address
+0x0B, which is unused in the earlier releases. The releases are told apart by
+the two registers below. ``CORR_MARGIN`` must be read after a reset and before
+software writes it.
+
+==========  =======================  =======
+REVISION    CORR_MARGIN after reset  Release
+==========  =======================  =======
+0x0012      0x0063 (not needed)      1.2
+0x0000      0x0063                   1.1
+0x0000      0x0003                   1.0
+==========  =======================  =======
+
+8.4 Surviving mutants
 ---------------------
 
 Two mutants survive sign-off's mutation check. Mutant 6 leaves
@@ -468,7 +501,7 @@ RTL and the mutated copy from the same inputs, with ``rst_n`` held low for the
 first 21 clk edges. The macro itself, test mode with its reset bypass and the
 kit clock gate are outside the proofs.
 
-8.4 Equivalence
+8.5 Equivalence
 ---------------
 
 In the release pass the equivalence check of the RTL against the routed
@@ -490,7 +523,7 @@ it (Release 1.1 ECO, section 4). The closure pass had proved every
 point on its own netlist. The scan paths that ``scan_en`` selects are outside
 the check and rest on the shift simulation of every chain.
 
-8.5 BIST on the final netlist
+8.6 BIST on the final netlist
 -----------------------------
 
 The memory BIST ran on the release netlist, clean and with a stuck bit in
@@ -498,7 +531,7 @@ each macro, and clean with SDF at the slow and fast corners. Every run passed
 (Release 1.0 Pass, section 5). The same runs passed on the release 1.1
 netlist (Release 1.1 ECO, section 6).
 
-8.6 Figures that rest on SRAM models
+8.7 Figures that rest on SRAM models
 ------------------------------------
 
 The figures below rest on models of the SRAM macros rather than on

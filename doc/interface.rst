@@ -155,6 +155,8 @@ Address  Name             Access  Reset     Fields
 0x08     PACKET_ERRORS    RC      0x0000    discarded inbound packets, saturating
 0x09     RESPONSE_DROPS   RC      0x0000    reads dropped on a full response queue, saturating
 0x0A     COEF_REFUSED     RC      0x0000    coefficient accesses refused during BIST, saturating
+0x0B     REVISION         RO      0x0012    7:4 major and 3:0 minor release number. Releases
+                                            1.0 and 1.1 leave the address unused (reads 0)
 =======  ===============  ======  ========  ==================================================
 
 .. include:: registers/blanker.rst
@@ -167,13 +169,26 @@ Address  Name             Access  Reset     Fields
 =====================
 
 Where two requests can meet on one register, port or resource, the outcome is
-given below.
+given below. From release 1.2 a clearing write no longer wins over an event on
+the detect flags and the datapath event counters, because an event lost there
+cannot be seen by the host.
 
 ===========================================  ===========================================================
 Case                                         Outcome
 ===========================================  ===========================================================
-host write and hardware update, same cycle   the host write wins. A counter cleared in the cycle of an
-                                             event reads 0 afterwards, and that event is not counted
+host write and hardware update, same cycle   the host write wins, except in the next two cases
+``DETECT_FLAGS`` clear and a detection       the detection wins (release 1.2). The flag is set, and the
+                                             ``detect`` pin of the phase goes or stays high. In releases
+                                             1.0 and 1.1 the clear won, and the detection was lost from
+                                             the flag and the pin while its event packet was still sent
+datapath counter clear and an event          on ``EVENT_DROPS``, ``BLANK_COUNT``, ``BRANCH_SATURATIONS``
+                                             and ``BIN_SATURATIONS`` the event is counted (release 1.2),
+                                             so the counter reads 1 afterwards. In releases 1.0 and 1.1
+                                             the counter read 0 and the event was lost
+control counter clear and an event           they never meet. ``PACKET_ERRORS``, ``RESPONSE_DROPS`` and
+                                             ``COEF_REFUSED`` count only in command-sequencer states
+                                             that issue no register write, so they are unchanged in
+                                             release 1.2
 coefficient access and the filter-bank MAC   the access is served in a port cycle that the MAC leaves
                                              free, within 3 cycles, and never stalls the MAC. The MAC
                                              holds each coefficient in its own register, so the three
@@ -269,3 +284,29 @@ CENELEC-B waits after a plateau, or has reported an event since CENELEC-A was
 last in SEARCH, unless ``Pe(A)`` exceeds ``Pe(B) << TILT``. A CENELEC-A
 preamble that arrives together with a CENELEC-B preamble on the same phase is
 therefore reported only above that ratio.
+
+9. Changes in release 1.2
+=========================
+
+Release 1.2 adds the ``REVISION`` register and lets an event win over a
+clearing write in the same cycle on the detect flags and the datapath event
+counters (section 6). Pins, timing, packets and every other register are as in
+release 1.1. The changed registers are listed below.
+
+=======  ==================  ======================  ======================  ======================================
+Address  Name                Release 1.1             Release 1.2             Effect on host software of release 1.1
+=======  ==================  ======================  ======================  ======================================
+0x0B     REVISION            unused, reads 0         reads 0x0012            the release can be read from the chip
+0x6D     DETECT_FLAGS        a detection in the      the detection sets the  the flags and ``detect`` pins now
+                             cycle of a write that   flag, and the           agree with the event packets. A flag
+                             clears its bit is lost  ``detect`` pin goes or  read back after its clear can already
+                             from the flag and the   stays high              be set again by a detection of the
+                             ``detect`` pin                                  clearing cycle
+0x16     BLANK_COUNT         an event in the cycle   the event is counted,   a count read after a clear can be one
+                             of the clearing write   and the counter reads   higher than in release 1.1. No change
+                             is lost, and the        1                       is needed
+                             counter reads 0
+0x50     BRANCH_SATURATIONS  as ``BLANK_COUNT``      as ``BLANK_COUNT``      as ``BLANK_COUNT``
+0x51     BIN_SATURATIONS     as ``BLANK_COUNT``      as ``BLANK_COUNT``      as ``BLANK_COUNT``
+0x80     EVENT_DROPS         as ``BLANK_COUNT``      as ``BLANK_COUNT``      as ``BLANK_COUNT``
+=======  ==================  ======================  ======================  ======================================

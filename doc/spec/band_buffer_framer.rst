@@ -107,6 +107,11 @@ sent since the clk reset, mod 16, and the first one carries 0. The status
 packet carries the ``bist_done`` and ``bist_fail`` values sampled with
 ``status_valid``.
 
+``EVENT_DROPS`` is cleared by a write of any value. From release 1.2 an event
+dropped in the cycle of the clearing write is counted, so the counter reads 1
+afterwards. In releases 1.0 and 1.1 the clear won and that drop was not
+counted.
+
 The three data packets of a frame take 3 x 35 = 105 of its 448 link cycles,
 with ``lvalid`` high in 102 of them (22.8%). The remaining 343 link cycles take
 up to 57 short packets of six link cycles.

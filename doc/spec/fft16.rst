@@ -101,7 +101,9 @@ later, and ``preamble_correlator`` relies on that hold.
 
 ``rst_n``, ``dp_clear`` and ``zero_active`` stop a transform in progress and
 clear the frame parity. ``BIN_SATURATIONS`` is cleared only by ``rst_n`` and a
-register write.
+register write. From release 1.2 a saturated part in the cycle of the clearing
+write is counted, so the counter reads 1 afterwards. In releases 1.0 and 1.1
+the clear won and that part was not counted.
 
 7.5.4 Ports
 ~~~~~~~~~~~

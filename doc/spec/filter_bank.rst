@@ -163,6 +163,9 @@ because the single coefficient macro holds no second copy.
 sequencer and its pipeline. The branch registers and the accumulators keep
 their contents, which are not used before they are written again.
 ``BRANCH_SATURATIONS`` is cleared only by ``rst_n`` and by a register write.
+From release 1.2 a saturation in the cycle of the clearing write is counted,
+so the counter reads 1 afterwards. In releases 1.0 and 1.1 the clear won and
+that saturation was not counted.
 
 7.4.7 Ports
 ~~~~~~~~~~~

@@ -148,8 +148,14 @@ in ``RESPONSE_DROPS`` instead.
 
 The counters ``PACKET_ERRORS``, ``RESPONSE_DROPS`` and ``COEF_REFUSED`` are
 16 bits wide, saturate at ``0xFFFF`` and are cleared by a write of any value.
-A write and an event in the same cycle leave the counter at 0, and the event is
-not counted.
+Each counts only in a sequencer state that issues no register write (the
+decode of an error or a refused access, the response cycle of a read), so an
+event never meets a clearing write.
+
+From release 1.2, ``REVISION`` (0x0B) is a constant of ``control_registers``
+that reads 0x0012, with the major release number 1 in bits 7:4 and the minor
+number 2 in bits 3:0. Writes leave it unchanged. In releases 1.0 and 1.1 the
+address is unused and reads 0.
 
 7.8.4 Datapath start and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,14 +58,18 @@ no request                x                       total - average +       0
 
 In every case ``hold`` becomes ``HOLD`` when ``over`` is true, and otherwise
 decreases by one unless it is already 0. ``warm`` increases by one up to 128.
-``BLANK_COUNT`` counts the blanked samples of all phases. ``total`` stays below
-2^22 for every m from 0 to 7, and a change of m takes effect with the next
-sample. ``BLANK_STATUS`` shows ``armed`` of each phase.
+``total`` stays below 2^22 for every m from 0 to 7, and a change of m takes
+effect with the next sample. ``BLANK_STATUS`` shows ``armed`` of each phase.
 
 A factor of 0 makes the floor the only threshold. A lasting rise in level by
 more than the factor is blanked for ``RUN_LIMIT`` samples, then clipped while
 the average rises toward it, and passes unchanged once the threshold lies
 above it.
+
+``BLANK_COUNT`` counts the blanked samples of all phases and is cleared by a
+write of any value. From release 1.2 a sample blanked in the cycle of the
+clearing write is counted, so the count reads 1 afterwards. In releases 1.0
+and 1.1 the clear won and that sample was not counted.
 
 7.2.2 Schedule
 ~~~~~~~~~~~~~~

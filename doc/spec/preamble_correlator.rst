@@ -198,10 +198,13 @@ phase and CENELEC-B qualifies first, CENELEC-A is reported only where its
 energy exceeds 64 times that of channel 2.
 
 An event sets the detect flag of its phase (``DETECT_FLAGS``, cleared by
-writing 1 to its bit). A clear and a detection in the same cycle leave the flag
-clear. The event goes out on ``event_valid`` with ``event_phase``,
-``event_band`` and ``event_frame``, which is the frame number of the bins
-(latched at bin 0 of phase A, minus one).
+writing 1 to its bit). From release 1.2 the detection wins over a write that
+clears the flag in the same cycle, so the flag is set and the ``detect`` pin of
+the phase goes or stays high. In releases 1.0 and 1.1 the clear won, and the
+flag and the pin lost that detection although its event was sent. The event
+goes out on ``event_valid`` with ``event_phase``, ``event_band`` and
+``event_frame``, which is the frame number of the bins (latched at bin 0 of
+phase A, minus one).
 
 7.6.6 Schedule
 ~~~~~~~~~~~~~~
