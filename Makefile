@@ -237,7 +237,7 @@ signoff-function:
 
 TEST_STEPS := check-cases signoff-function ci-flow early check-floorplan check-floorplan-fault \
               check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault \
-              eco-function eco-splice-check eco-splice-check-fault
+              eco-function eco-splice-check eco-splice-check-fault metal-bench
 
 test:
 	@passed=0; failed=0; \
@@ -295,3 +295,4 @@ include formal/formal.mk
 include checks/bist_netlist.mk
 include checks/views.mk
 include eco/eco.mk
+include eco/metal.mk

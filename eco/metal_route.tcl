@@ -18,15 +18,6 @@ file mkdir $report_dir
 # The routing session reads the DEF and the splice reads the database, each in
 # a process of its own. The router is known to crash on held nets made special
 # in a session that read the database.
-if {![info exists ::env(METAL_STEP)]} {
-  foreach step {route splice} {
-    set start [clock seconds]
-    set ::env(METAL_STEP) $step
-    exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr
-    puts [format "Metal: %s took %d s" $step [expr {[clock seconds] - $start}]]
-  }
-  exit
-}
 
 set_thread_count $route_threads
 
@@ -41,6 +32,45 @@ proc read_net_names {path} {
   }
   close $file
   return $names
+}
+
+# Held wiring can leave a changed pin, or a rerouted net's old pin, no legal
+# access. A first routing pass of few iterations names the held nets in its
+# remaining markers. Those signal nets (never a clock or supply net) are
+# released, and a second pass routes them with the changed nets. The final
+# list is written as m2_changed_nets.txt, which the wiring comparison takes.
+if {![info exists ::env(METAL_STEP)]} {
+  proc run_step {step iterations} {
+    global script
+    set start [clock seconds]
+    set ::env(METAL_STEP) $step
+    set ::env(METAL_ROUTE_ITERATIONS) $iterations
+    set failed [catch {exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]
+    puts [format "Metal: %s took %d s" $step [expr {[clock seconds] - $start}]]
+    return $failed
+  }
+
+  set final_list $flow_dir/m2_changed_nets.txt
+  file copy -force $nets_file $final_list
+  file delete -force $flow_dir/m2_release.txt
+  set ::env(METAL_NETS) $final_list
+  if {[run_step route 16]} {
+    if {![file exists $flow_dir/m2_release.txt]} {
+      error "Metal: the first routing pass failed and named no held net to release"
+    }
+    set released [read_net_names $flow_dir/m2_release.txt]
+    puts "Metal: [llength $released] held nets released for the second pass: [join $released { }]"
+    set file [open $final_list a]
+    puts $file [join $released "\n"]
+    close $file
+    if {[run_step route 64]} {
+      error "Metal: the second routing pass failed"
+    }
+  }
+  if {[run_step splice 0]} {
+    error "Metal: the splice failed"
+  }
+  exit
 }
 
 set changed [read_net_names $nets_file]
@@ -63,13 +93,33 @@ proc drc_count {report} {
 }
 
 proc route_changed {report} {
+  global changed flow_dir
   detailed_route \
     -output_drc $report \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(METAL_ROUTE_ITERATIONS) \
     -verbose 1
   set markers [drc_count $report]
   puts "Metal: $markers DRC markers after detailed routing ([file tail $report])"
   if {$markers > 0} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set release {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name in $changed || $name in $release} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        error "Metal: a marker names $name, which is no signal net that can be released"
+      }
+      lappend release $name
+    }
+    if {[llength $release] && $::env(METAL_ROUTE_ITERATIONS) == 16} {
+      set file [open $flow_dir/m2_release.txt w]
+      puts $file [join $release "\n"]
+      close $file
+    }
     error "Metal: detailed routing left $markers DRC markers"
   }
 }
