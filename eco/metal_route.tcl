@@ -54,7 +54,7 @@ if {![info exists ::env(METAL_STEP)]} {
   file copy -force $nets_file $final_list
   file delete -force $flow_dir/m2_release.txt
   set ::env(METAL_NETS) $final_list
-  if {[run_step route 16]} {
+  if {[run_step route 6]} {
     if {![file exists $flow_dir/m2_release.txt]} {
       error "Metal: the first routing pass failed and named no held net to release"
     }
@@ -115,7 +115,7 @@ proc route_changed {report} {
       }
       lappend release $name
     }
-    if {[llength $release] && $::env(METAL_ROUTE_ITERATIONS) == 16} {
+    if {[llength $release] && $::env(METAL_ROUTE_ITERATIONS) == 6} {
       set file [open $flow_dir/m2_release.txt w]
       puts $file [join $release "\n"]
       close $file
