@@ -35,9 +35,10 @@ proc read_net_names {path} {
 }
 
 # Held wiring can leave a changed pin, or a rerouted net's old pin, no legal
-# access. A first routing pass of few iterations names the held nets in its
+# access. A routing pass of few iterations names the held nets in its
 # remaining markers. Those signal nets (never a clock or supply net) are
-# released, and a second pass routes them with the changed nets. The final
+# released, and the next pass routes them with the changed nets, up to three
+# passes. The final
 # list is written as m2_changed_nets.txt, which the wiring comparison takes.
 if {![info exists ::env(METAL_STEP)]} {
   proc run_step {step iterations} {
@@ -52,20 +53,21 @@ if {![info exists ::env(METAL_STEP)]} {
 
   set final_list $flow_dir/m2_changed_nets.txt
   file copy -force $nets_file $final_list
-  file delete -force $flow_dir/m2_release.txt
   set ::env(METAL_NETS) $final_list
-  if {[run_step route 6]} {
-    if {![file exists $flow_dir/m2_release.txt]} {
-      error "Metal: the first routing pass failed and named no held net to release"
+  set passes {6 16 64}
+  foreach iterations $passes {
+    file delete -force $flow_dir/m2_release.txt
+    if {![run_step route $iterations]} {
+      break
+    }
+    if {$iterations == [lindex $passes end] || ![file exists $flow_dir/m2_release.txt]} {
+      error "Metal: the routing pass of $iterations iterations failed and named no held net to release"
     }
     set released [read_net_names $flow_dir/m2_release.txt]
-    puts "Metal: [llength $released] held nets released for the second pass: [join $released { }]"
+    puts "Metal: [llength $released] held nets released for the next pass: [join $released { }]"
     set file [open $final_list a]
     puts $file [join $released "\n"]
     close $file
-    if {[run_step route 64]} {
-      error "Metal: the second routing pass failed"
-    }
   }
   if {[run_step splice 0]} {
     error "Metal: the splice failed"
@@ -115,7 +117,7 @@ proc route_changed {report} {
       }
       lappend release $name
     }
-    if {[llength $release] && $::env(METAL_ROUTE_ITERATIONS) == 6} {
+    if {[llength $release]} {
       set file [open $flow_dir/m2_release.txt w]
       puts $file [join $release "\n"]
       close $file
