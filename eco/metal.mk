@@ -111,7 +111,7 @@ $(METAL_FLOW)/9_final.gds: $(METAL_FLOW)/9_final.odb flow/gds.py flow/gds.sh flo
 # Every net but the changed ones keeps its 1.1 wiring
 metal-wires-check: $(METAL_FLOW)/9_final.odb
 	$(call timed,metal_wires_check,python3 eco/wires_compare.py $(METAL_START).def $(METAL_FLOW)/9_final.def \
-	  $(METAL_FLOW)/m2_changed_nets.txt)
+	  $(METAL_FLOW)/changed_nets.txt --routed $(METAL_FLOW)/m2_changed_nets.txt)
 
 # Worst setup and hold paths through the changed nets
 metal-paths: $(METAL_FLOW)/9_final.odb $(METAL_SYNTH)/change.json eco/metal_paths.tcl

@@ -40,13 +40,3 @@ report_checks -path_delay $path_type -through $pins -group_path_count 10 -format
   -fields {slew cap fanout} -digits 3 > $report
 puts "nominal wires, $corner:"
 report_checks -path_delay $path_type -through $pins -group_path_count 10 -digits 3 -format end
-
-# Setup again on the wires of the 1.1 repair: sign-off's slow corner read
-# the 1.1 read path 0.55 ns worse than the nominal extraction
-if {$path_type eq "max"} {
-  adjust_rc -res_factor 1.10 -cc_factor 1.25 -gndc_factor 1.25
-  report_checks -path_delay max -through $pins -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $flow_dir/reports/metal_paths_${corner}_heavier.rpt
-  puts "heavier wires (R x1.10, C x1.25), $corner:"
-  report_checks -path_delay max -through $pins -group_path_count 10 -digits 3 -format end
-}

@@ -61,11 +61,14 @@ def main():
     parser.add_argument("old_def")
     parser.add_argument("new_def")
     parser.add_argument("changed_nets")
+    parser.add_argument("--routed", help="every net the router was given: the changed nets and the held "
+                                         "nets released to free a pin's access, which may keep their wiring")
     parser.add_argument("--show", type=int, default=20, help="differences listed by name")
     args = parser.parse_args()
 
     try:
         changed = set(read_names(args.changed_nets))
+        released = set(read_names(args.routed)) - changed if args.routed else set()
         old = load(args.old_def)
         new = load(args.new_def)
     except (DefError, OSError) as error:
@@ -81,12 +84,21 @@ def main():
 
     failures = []
     rerouted = set()
+    rewired = set()
     compared = 0
     clocks = 0
     for section in ("NETS", "SPECIALNETS"):
         before = old.nets[section]
         after = new.nets[section]
         for name in sorted(set(before) | set(after)):
+            if name in released:
+                if name not in after or name not in before:
+                    failures.append(f"{section} released net {name} is missing from one DEF")
+                elif before[name][3] != after[name][3]:
+                    failures.append(f"{section} released net {name} connects other pins")
+                elif before[name][0] != after[name][0]:
+                    rewired.add(name)
+                continue
             if name in changed:
                 if before.get(name, (None,))[0] != after.get(name, (None,))[0]:
                     rerouted.add(name)
@@ -120,6 +132,7 @@ def main():
     print(f"clock_nets_compared {clocks}")
     print(f"differences {len(failures)}")
     print(f"nets_rerouted {len(rerouted)} of {len(changed)} changed nets")
+    print(f"released nets {len(released)}, {len(rewired)} of them with new wiring")
     if len(rerouted) != len(changed):
         print(f"FAIL {len(changed) - len(rerouted)} changed nets kept their old wiring: "
               + " ".join(sorted(changed - rerouted)[:args.show]))
