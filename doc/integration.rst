@@ -488,6 +488,11 @@ REVISION    CORR_MARGIN after reset  Release
 0x0000      0x0003                   1.0
 ==========  =======================  =======
 
+Release 1.2 is not signed off. Its layout misses setup by 0.535 ns at the
+slow corner on 13 endpoints of the register read path from ``reg_address``,
+so its register reads are not guaranteed at 134.4 MHz in the slow corner.
+The run record "Release 1.2 Metal-Only ECO" gives the cause.
+
 8.4 Surviving mutants
 ---------------------
 

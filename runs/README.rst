@@ -26,6 +26,7 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.0 rebuilt in one run         6e7f839  signoff --release    0.000       0.000       0.034       0         0/0    916,983         53.5%
 1.1 ECO, first run             43c3e15  GDS, signoff slack   -0.435      -1.337      0.031       0         0/-    -               53.9%
 1.1 ECO, release 1.1 run       5b3a649  GDS, signoff         0.000       0.000       0.035       0         0/0    927,850         53.9%
+1.2 metal ECO, release run     0dc20f8  GDS, signoff         -0.535      -2.992      0.035       0         0/-    927,850         53.9%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -52,6 +53,11 @@ The records below give the cause and the fix for each.
   the own checks, BIST and views, and the earlier ECO runs with their fixes.
   ``eco.png`` is the release 1.1 layout with the ECO cells (green) and the
   spare cells (yellow) marked.
+- ``metal.rst``: the release 1.2 metal-only ECO on the 1.1 database: the run,
+  the bench on the 1.1 RTL, the change on spare cells, routing and the wiring
+  comparison, the figures against 1.1, sign-off with its setup miss, the own
+  checks, BIST and views, the ``packet_type`` listing and the earlier
+  attempts. ``metal.png`` is its layout with the spare cells marked.
 - ``signoff.csv``: the main figures of the release pass (``ocotillo``) and of
   the release 1.1 run (``ocotillo_eco``), written by ``signoff run --record``.
 - ``routed.png``: the release pass's layout. ``congestion.png``: the

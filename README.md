@@ -34,6 +34,18 @@ releases in about 7 hours at eight threads, and that single run has not been
 made (section "What is closed and open"). `runs/eco.rst` records the
 ECO run.
 
+Release 1.2 is a metal-only ECO on the routed 1.1 database: on 26 of its
+spare cells, with every cell where it is, it makes a detection win over a
+clear of `DETECT_FLAGS`, lets the four datapath event counters count an event
+that meets their clearing write, and adds the `REVISION` register (0x0012 at
+control address 0x0B). **Release 1.2 is not signed off.** Its release run in a
+clean clone (commit 0dc20f8, the 1.1 release build as its start) built every
+1.2 stage, and `signoff run --record` on its database failed `slack`, with
+23 checks passed and 7 (among them `rtl` and `drc`) not ended at the commit: setup misses by 0.535 ns at the slow corner on 13 endpoints of the
+`reg_address` read path, which a spare's 400 um tap on one of its nets now loads. No repair may
+mend it in a metal-only change, and `signoff/pending` lists it (section
+"Release 1.2").
+
 The RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
@@ -148,6 +160,55 @@ and the goal `bench_tilt_db` of at least 10.
 | Memory BIST on the netlist | pass | clean and one stuck bit per macro pass (2,581 cycles), and clean with SDF at slow and fast | release 1.1 run |
 | Hand-off views | read back | rebuilt from the ECO database and read back | release 1.1 run |
 
+## Release 1.2
+
+Release 1.0 and 1.1 lose a host-visible event when it meets a clearing write
+in the same clk cycle. The interface specification's "Requests that meet"
+lets the host write win, so a detection in the cycle of a `DETECT_FLAGS`
+clear was lost from the flag and from its `detect` pin while its packet went
+out, and an event of `EVENT_DROPS`, `BLANK_COUNT`, `BRANCH_SATURATIONS` or
+`BIN_SATURATIONS` in the cycle of its clear was not counted. Release 1.2 sets
+the flag and counts the event (the counter reads 1), and adds `REVISION`,
+which reads 0 on 1.0 and 1.1. The control counters count only in sequencer
+states that issue no register write and stay as they are. The interface
+specification's sections 6 and 9 and the integration notes' section 8.3 give
+the behaviour and how to tell the releases apart; the review rows M1 to M5
+and C1 to C5 are in `doc/design_review.rst`.
+
+The change is made as after the 1.1 base-layer masks are cut. `eco/events.patch`
+applies after `eco/guard.patch` to a copy in `build/metal/src`, and the 1.0 and
+1.1 sources, scripts, configurations and records are unchanged.
+`eco/metal_map.py` finds the nine changed registers of the patched synthesis
+in the 1.1 final netlist, rebuilds each as its 1.1 net joined to a product of
+proved 1.1 nets, and maps that onto free spare gates, proving every rewired
+point. `eco/metal_rewire.tcl` changes only connections on the 1.1
+`9_final.odb`. `eco/metal_route.tcl` routes the changed nets in a scratch
+session from the DEF with every other net held as special wiring, and
+splices their wiring into the database. `eco/base_1v1.digest`, written from
+the 1.1 release build, makes every 1.2 stage refuse a start that differs in
+any instance or base-layer shape, and checks the 1.2 GDS. The record of the
+run is `runs/metal.rst` with the picture `runs/metal.png`.
+
+| Target | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| Events lost at a clear, bench's 21 clear-race cases | 7 (`bench_lost_events`) | 0, goal at most 0 | 1.2 release run; 1.1 RTL with the 1.2 bench |
+| CENELEC-A event for a tilted CENELEC-B preamble | none up to 20 dB | none up to 20 dB (`bench_tilt_db` 20, goal at least 10) | 1.2 release run |
+| Cells added, removed, resized, moved | - | 0, 0, 0, 0 (frozen: ports, pins, pin order, outline, placement, base layers, clock tree) | 1.2 release run |
+| Changed nets routed, other nets' wiring | - | 65 changed nets routed again, 8 held nets released for pin access (7 rewired); 54,363 other nets, 2,524 of them clock nets, identical to 1.1 | 1.2 release run, `eco/wires_compare.py` |
+| Base layers against the 1.1 digest | - | start and 1.2 GDS match, 165,118 instances and 46 of 46 layers | 1.2 release run |
+| Spares used | 518 placed | 26 gates, no flop | 1.2 release run |
+| Setup, every mode and corner | met | **misses by 0.535 ns** at slow (func and bist), 13 endpoints of the `reg_address` read path | 1.2 release run |
+| Equivalence | pass | equiv passes against the spliced netlist; splice check equal at every compare point in functional mode, fails on the 1.1 netlist | 1.2 release run |
+| Memory BIST on the netlist | pass | clean and one stuck bit per macro pass (2,581 cycles) | 1.2 release run |
+
+On the release run's database, sign-off's frozen check (7 of 7), equiv,
+electrical, antenna, routing, LVS, IR, power, crossings, bench and coverage
+pass, as do every own check of the project (clk register skew 0.393 ns at
+slow and 0.165 ns at fast), BIST on its netlist with SDF at slow and fast,
+and the views' read-back. Sign-off's `rtl`, `drc`, `gatesim` and `mutants` checks had not ended when this was committed. The worst paths through the used
+spares meet timing (+0.300 ns setup at slow, +0.380 ns hold at fast, nominal
+extraction).
+
 ## What is closed and open
 
 Closed: the specification, the reference model, the RTL of every unit (frozen),
@@ -181,6 +242,26 @@ and the views on the ECO database are done. Open or left as noted:
 - The patched bench's runs take 72 s and 80 s of RTL simulation in all in
   the two sign-off runs of release 1.1, over the 40 s that sign-off advises.
 
+Release 1.2 is open:
+
+- Setup misses by 0.535 ns at slow on the `reg_address` read path
+  (`signoff/pending`, row `ocotillo_metal:slack`). Free spare gates are few
+  where the read registers lie: 216 of the 460 spare gates have another net's
+  Metal2 over their output and are left out, and the joins beside the nine
+  registers take the nearest `or2` and `mux2`. The REVISION products then tap
+  address-decode nets 300 to 400 um away, and the load slows a path that met
+  timing in 1.1 only after setup repair on heavier wires. A metal-only change
+  has no repair. The spare choice has been tried four ways (`runs/metal.rst`
+  section 9); the last, with taps weighted four times, still estimated
+  -0.220 ns at placement and was not routed.
+- The release bars (`--release`) have not run on release 1.2, since its
+  record run did not pass.
+- The routing releases 8 held nets whose wiring left a changed pin no legal
+  access, so 73 nets were routed where 65 changed.
+- The bench's clear-race cases run at the end of `host_traffic`, because
+  sign-off allows twelve bench runs and 1.1 has twelve. The runs take about
+  91 s, over the 40 s that sign-off advises.
+
 ## Building
 
 The project needs these installed tools: `signoff` (the sign-off command, run
@@ -203,8 +284,13 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make signoff-base` | release 1.0: the whole chip from a clean checkout, `signoff run --release` against its committed record and the project's own checks (`BASE_RECORD=1` records it again) |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis, the netlist splice and the ECO stages on the 1.0 database, to `build/eco/flow/9_final.gds` |
 | `make eco-signoff` | release 1.1 alone on the 1.0 database in `build/flow`: the ECO stages, `signoff run --record` on `signoff/ocotillo_eco.toml`, its own checks, BIST on its netlist and its views read back; `ECO_RELEASE=1` applies the release bars |
+| `make metal-gds` | release 1.2: both patches, synthesis, the digest check of the 1.1 start in `build/eco/flow`, the change on spares, rewiring, routing of the changed nets, final database and GDS in `build/metal/flow` |
+| `make metal-signoff` | release 1.2 on that start: views, the splice, wiring and GDS-digest checks with their bad-input runs, `signoff run --record` on `signoff/ocotillo_metal.toml`, own checks, BIST on its netlist and its views read back; `METAL_RELEASE=1` applies the release bars |
+| `make metal-bench` | signoff's lock, design and bench on the release 1.2 sources (in `make test`) |
 | `make signoff` | both releases: `signoff-base`, then `eco-signoff`; `RELEASE=1` applies the release bars to the ECO against its committed record |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+
+A dry run (`make -n`) of any target starts no run.
 
 The test command is `make test`. It ends with a line `N passed, N failed`.
 
