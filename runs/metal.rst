@@ -200,15 +200,17 @@ wiring.
 ==============================
 
 The table compares the release run with release 1.1 (Release 1.1 ECO,
-section 4). Figures of 1.2 come from this run's sign-off and checks.
+section 4). Figures of 1.2 come from this run's sign-off and checks. The
+frozen check passed with ports, pins, pin order, outline, placement, base
+layers and clock tree kept, and no instance count changed in rewiring, but
+its figures (cells_added and the rest) are written to the run's report only
+at its end, which this run did not reach, so they were not read.
 
 ============================  ==============  ==============
 Figure                        Release 1.1     Release 1.2
 ============================  ==============  ==============
-cells added                   -               0
-cells removed                 -               0
-cells resized                 -               0
-cells moved                   -               0
+cells added, removed,         -               none, frozen 7 of 7
+resized or moved
 spare gates in use            0 of 506        26 of 506
 changed nets routed           -               65, and 8 released
 other nets' wiring            -               identical (54,363 nets)

@@ -193,7 +193,7 @@ run is `runs/metal.rst` with the picture `runs/metal.png`.
 |---|---|---|---|
 | Events lost at a clear, bench's 21 clear-race cases | 7 (`bench_lost_events`) | 0, goal at most 0 | 1.2 release run; 1.1 RTL with the 1.2 bench |
 | CENELEC-A event for a tilted CENELEC-B preamble | none up to 20 dB | none up to 20 dB (`bench_tilt_db` 20, goal at least 10) | 1.2 release run |
-| Cells added, removed, resized, moved | - | 0, 0, 0, 0 (frozen: ports, pins, pin order, outline, placement, base layers, clock tree) | 1.2 release run |
+| Cells added, removed, resized, moved | - | none: rewiring only changes connections, and sign-off's frozen check passes (7 of 7) with ports, pins, pin order, outline, placement, base layers and clock tree kept; its figures were not read, since the run had not ended | 1.2 release run |
 | Changed nets routed, other nets' wiring | - | 65 changed nets routed again, 8 held nets released for pin access (7 rewired); 54,363 other nets, 2,524 of them clock nets, identical to 1.1 | 1.2 release run, `eco/wires_compare.py` |
 | Base layers against the 1.1 digest | - | start and 1.2 GDS match, 165,118 instances and 46 of 46 layers | 1.2 release run |
 | Spares used | 518 placed | 26 gates, no flop | 1.2 release run |
