@@ -296,3 +296,4 @@ include checks/bist_netlist.mk
 include checks/views.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/layout.mk

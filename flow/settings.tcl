@@ -12,7 +12,7 @@ set design_json    $project_root/design.json
 set synth_dir      $project_root/build/synth
 set flow_dir       [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "$project_root/build/flow"}]
 set synth_netlist  $synth_dir/ocotillo.v
-set thread_count   8
+set thread_count   [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ------------------------------------------------------------------------------
 # Kit views
