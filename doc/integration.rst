@@ -24,7 +24,7 @@ clock                               134.4 MHz, setup and hold met in the functio
 worst setup slack between flops     0.239 ns (slow corner)
 worst hold slack                    0.034 ns (fast corner)
 power, workload activity            39.2 mW, of which 15.2 mW in the clock network (estimate,
-                                    section 8.7)
+                                    section 8.8)
 static IR drop                      0.26% on VDD (3.10 mV)
 memory BIST                         2,581 ``refclk`` cycles from the end of the start packet
                                     (section 6.2)
@@ -75,7 +75,7 @@ and sign-off exempts the output pad pins from the limit for that reason.
 ----------------
 
 ``refclk`` is 134.4 MHz (7.440476 ns) in operation and 25 MHz (40 ns) in scan
-test. ``hclk`` is 50 MHz (20 ns) and asynchronous to ``refclk``. The
+test. ``hclk`` runs at up to 50 MHz (20 ns) and is asynchronous to ``refclk``. The
 specification gives no duty cycle or jitter for either clock. The constraints
 take a 50% duty cycle and allow 0.22 ns of setup and 0.05 ns of hold
 uncertainty on every clock. Note that ``lclk`` is retimed on the falling edge of
@@ -136,7 +136,7 @@ BIST start            write of 1 to                   the datapath reset with a 
 and with it every register of that domain, so the registers do not wait for a
 clock edge to enter reset. The 160 ns minimum is the specification's figure.
 The four-state reset simulation used that pulse, and the formal proofs of
-section 8.4 hold the reset for 21 clk edges, which it covers. The domain resets
+section 8.5 hold the reset for 21 clk edges, which it covers. The domain resets
 have no pin of their own. If ``hclk`` is stopped when ``rst_n`` rises, the host
 link stays in reset until ``hclk`` has given two edges.
 
@@ -483,6 +483,7 @@ software writes it.
 ==========  =======================  =======
 REVISION    CORR_MARGIN after reset  Release
 ==========  =======================  =======
+0x0013      0x0063 (not needed)      1.3
 0x0012      0x0063 (not needed)      1.2
 0x0000      0x0063                   1.1
 0x0000      0x0003                   1.0
@@ -493,7 +494,21 @@ slow corner on 13 endpoints of the register read path from ``reg_address``,
 so its register reads are not guaranteed at 134.4 MHz in the slow corner.
 The run record "Release 1.2 Metal-Only ECO" gives the cause.
 
-8.4 Surviving mutants
+8.4 Release 1.3
+---------------
+
+Release 1.3 is a new layout of the release 1.2 logic, in the same die, pad
+ring and floorplan, with one correction. In releases 1.0 to 1.2 a ``CONTROL``
+write whose ``reg_write`` pulse fell in frame cycle 895, the last cycle of a
+frame, acted a frame late. A clear of ``RUN`` let the next frame be processed
+and sent, and a set of ``RUN`` that should have cancelled a pending stop let
+the stop happen, so the datapath drained, zeroed and started again with a new
+``START_FRAME`` and about three frames of packets of every phase missing.
+Release 1.3 acts on such a write at the frame cycle 0 that follows. Host
+software that writes ``CONTROL`` at any time needs no change, and it reads
+0x0013 from ``REVISION``.
+
+8.5 Surviving mutants
 ---------------------
 
 Two mutants survive sign-off's mutation check. Mutant 6 leaves
@@ -506,7 +521,7 @@ RTL and the mutated copy from the same inputs, with ``rst_n`` held low for the
 first 21 clk edges. The macro itself, test mode with its reset bypass and the
 kit clock gate are outside the proofs.
 
-8.5 Equivalence
+8.6 Equivalence
 ---------------
 
 In the release pass the equivalence check of the RTL against the routed
@@ -528,7 +543,7 @@ it (Release 1.1 ECO, section 4). The closure pass had proved every
 point on its own netlist. The scan paths that ``scan_en`` selects are outside
 the check and rest on the shift simulation of every chain.
 
-8.6 BIST on the final netlist
+8.7 BIST on the final netlist
 -----------------------------
 
 The memory BIST ran on the release netlist, clean and with a stuck bit in
@@ -536,7 +551,7 @@ each macro, and clean with SDF at the slow and fast corners. Every run passed
 (Release 1.0 Pass, section 5). The same runs passed on the release 1.1
 netlist (Release 1.1 ECO, section 6).
 
-8.7 Figures that rest on SRAM models
+8.8 Figures that rest on SRAM models
 ------------------------------------
 
 The figures below rest on models of the SRAM macros rather than on

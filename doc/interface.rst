@@ -18,7 +18,9 @@ adc_sclk        west   out   (clock)       19.2 MHz ADC bit clock
 adc_conv        west   out   adc_sclk      conversion start, one period in 16
 adc_data[2:0]   west   in    adc_sclk      serial data of phases A, B, C, MSB first
 detect[2:0]     west   out   adc_sclk      preamble detected on phase A, B, C
-hclk            north  in    (clock)       50 MHz host inbound clock
+hclk            north  in    (clock)       host inbound clock, at most 50 MHz. It may run
+                                           slower and may stop low between packets, with
+                                           ``hvalid`` low
 hvalid          north  in    hclk          inbound nibble valid
 hdata[3:0]      north  in    hclk          inbound nibble
 bist_done       north  out   adc_sclk      BIST run finished
@@ -155,8 +157,9 @@ Address  Name             Access  Reset     Fields
 0x08     PACKET_ERRORS    RC      0x0000    discarded inbound packets, saturating
 0x09     RESPONSE_DROPS   RC      0x0000    reads dropped on a full response queue, saturating
 0x0A     COEF_REFUSED     RC      0x0000    coefficient accesses refused during BIST, saturating
-0x0B     REVISION         RO      0x0012    7:4 major and 3:0 minor release number. Releases
-                                            1.0 and 1.1 leave the address unused (reads 0)
+0x0B     REVISION         RO      0x0013    7:4 major and 3:0 minor release number.
+                                            Release 1.2 reads 0x0012, and releases 1.0 and
+                                            1.1 leave the address unused (reads 0)
 =======  ===============  ======  ========  ==================================================
 
 .. include:: registers/blanker.rst
@@ -207,6 +210,10 @@ BIST and functional accesses                 during BIST the datapath is held an
 BIST start and the run bit                   the start clears RUN and the band-buffer pointers
 RUN written while zeroing                    clearing RUN stops the start, and setting it again
                                              restarts the zeroing from word 0
+RUN written in frame cycle 895               the write acts at frame cycle 0 of the next frame
+                                             (release 1.3): a clear stops processing there, and a
+                                             set cancels a pending stop. In releases 1.0 to 1.2 the
+                                             write acted one frame late
 inbound packet and the hclk reset            a packet in flight when the reset ends is ignored
 ===========================================  ===========================================================
 
@@ -310,3 +317,25 @@ Address  Name                Release 1.1             Release 1.2             Eff
 0x51     BIN_SATURATIONS     as ``BLANK_COUNT``      as ``BLANK_COUNT``      as ``BLANK_COUNT``
 0x80     EVENT_DROPS         as ``BLANK_COUNT``      as ``BLANK_COUNT``      as ``BLANK_COUNT``
 =======  ==================  ======================  ======================  ======================================
+
+10. Changes in release 1.3
+==========================
+
+Release 1.3 is a new layout of the release 1.2 logic with one correction. A
+write to ``CONTROL`` whose ``reg_write`` pulse falls in frame cycle 895 now
+acts at the frame cycle 0 that follows, as section 7.8.4 of the specification
+requires. Pins, timing, packets and every other register are as in release
+1.2. The changed behaviour is listed below, for a write whose ``reg_write``
+pulse falls in frame cycle 895 of frame ``g - 1``.
+
+=================================  ==================================  ==================================
+Case                               Release 1.2                         Release 1.3
+=================================  ==================================  ==================================
+``REVISION`` read                  0x0012                              0x0013
+``RUN`` cleared                    frame ``g`` is still processed and  processing stops at frame cycle 0
+                                   sent, and processing stops at       of frame ``g``
+                                   frame cycle 0 of frame ``g + 1``
+``RUN`` set with a stop pending    the stop is taken at frame ``g``,   the stop is cancelled, and
+                                   and a drain, zeroing and new start  ``START_FRAME`` and the packets
+                                   follow                              continue unchanged
+=================================  ==================================  ==================================

@@ -295,9 +295,13 @@ run bit set, ``zero_active`` is high for 256 cycles while every word of the
 three history and three delay-line macros is written with zeros. Processing then
 begins in the next frame cycle 0, and the frame number of that frame is kept in
 the ``START_FRAME`` register. The first sample processed is therefore sample
-``8 * START_FRAME`` in the numbering of section 2.3, and the reference model
-starts from zero state at that sample. Clearing the run bit stops processing at
-the next frame cycle 0.
+``8 * START_FRAME`` in the numbering of section 2.3. After ``rst_n`` or a
+datapath reset the reference model starts from zero state at that sample. A
+start after a stop keeps the state of the blanker (total, warm, hold, run) and
+of the notch sections (a, x1, x2, y1, y2) from the last processed sample,
+because only ``rst_n`` and ``dp_clear`` clear it, while the history, the delay
+line, the FFT parity and the correlator still start from zero. Clearing the run
+bit stops processing at the next frame cycle 0.
 
 6.2 Datapath reset
 ------------------

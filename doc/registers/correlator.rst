@@ -28,5 +28,7 @@ Address  Name          Access  Reset     Fields
                                          tilt guard of section 7.6.5.1 gives way (release
                                          1.1; release 1.0 resets to 0x0003 and reads 0 here)
 0x6D     DETECT_FLAGS  W1C     0x0000    2:0 detect flag of phases A, B, C
-0x6E     CORR_STATUS   RO      0x0000    2:0 READY of CENELEC-A, CENELEC-B, FCC
+0x6E     CORR_STATUS   RO      0x0000    2:0 READY of CENELEC-A, CENELEC-B, FCC, as the band's
+                                         next update will use it, so a write of WINDOW or
+                                         LAG shows at once
 =======  ============  ======  ========  ===========================================================

@@ -27,4 +27,6 @@ Address    Name             Access  Reset     Fields
 
 Addresses 0x22 to 0x27 and 0x48 to 0x4F read 0. A write to ``NOTCH_INIT_k``
 takes effect when section k next starts from its initial value, which is after
-a datapath reset or while the section is disabled.
+a datapath reset or while the section is disabled. While section k is to take
+a from ``NOTCH_INIT_k`` at its next sample, ``NOTCH_A_n`` reads the current
+``NOTCH_INIT_k``.

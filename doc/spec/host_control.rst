@@ -152,10 +152,10 @@ Each counts only in a sequencer state that issues no register write (the
 decode of an error or a refused access, the response cycle of a read), so an
 event never meets a clearing write.
 
-From release 1.2, ``REVISION`` (0x0B) is a constant of ``control_registers``
-that reads 0x0012, with the major release number 1 in bits 7:4 and the minor
-number 2 in bits 3:0. Writes leave it unchanged. In releases 1.0 and 1.1 the
-address is unused and reads 0.
+``REVISION`` (0x0B) is a constant of ``control_registers`` that reads 0x0013,
+with the major release number 1 in bits 7:4 and the minor number 3 in bits
+3:0. Writes leave it unchanged. Release 1.2 reads 0x0012, and in releases 1.0
+and 1.1 the address is unused and reads 0.
 
 7.8.4 Datapath start and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,12 +174,13 @@ processing                     ``dp_active`` high from the first frame cycle 0 t
 =============================  ================================================================
 
 A write that clears ``RUN`` stops the datapath at the next frame cycle 0, where
-``dp_active`` is low. Work already started finishes. Setting ``RUN`` again before
+``dp_active`` is low. That is ``w + 1`` when ``w`` is frame cycle 895. Work
+already started finishes. Setting ``RUN`` again before
 that frame cycle 0 cancels the stop, and the datapath runs on without a new
 start. Once the stop has taken effect, a new start waits until two more frames
 have begun, so that the work in flight has drained. If the stop took effect in
-frame cycle 0 of frame ``f``, zeroing begins no earlier than frame cycle 1 of
-frame ``f + 2``. After a reset, a datapath reset or BIST the datapath counts as
+frame cycle 0 of frame ``f``, zeroing begins at the later of ``w + 2`` and
+frame cycle 1 of frame ``f + 2``. After a reset, a datapath reset or BIST the datapath counts as
 drained. Clearing ``RUN``
 during zeroing or waiting stops the sequence at once, and setting it again
 restarts the zeroing from word 0.
@@ -191,7 +192,8 @@ During BIST (from the ``bist_start`` pulse until ``bist_busy`` falls) writes to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``DP_RESET`` and ``BIST_START`` are W1 bits. A write with either bit set makes
-the request pending, shown in ``STATUS.QUIESCE_PENDING``, and raises
+the request pending, shown in ``STATUS.QUIESCE_PENDING`` until it takes effect
+in cycle ``a`` (the bit reads 0 during the clear that follows), and raises
 ``quiesce_request`` from the cycle after the write. The request takes effect in
 the first cycle ``a`` in which it has been high for at least one earlier cycle,
 ``quiesce_grant`` is high and no coefficient access is under way. From ``a + 1``
@@ -206,7 +208,9 @@ quiesce_request                  high until the last ``dp_clear`` cycle, then lo
                                  request is pending
 bist_start (BIST start only)     one-cycle pulse in ``a + 1``, which also clears ``RUN``
 restart (``RUN`` set)            ``zero_active`` rises two cycles after the last ``dp_clear``
-                                 cycle and the start of section 7.8.4 follows
+                                 cycle and the start of section 7.8.4 follows. A write that
+                                 sets ``RUN`` while ``dp_clear`` is high starts the zeroing at
+                                 the same cycle
 ===============================  ==================================================================
 
 A request written while ``dp_clear`` is high takes effect after that clear ends.

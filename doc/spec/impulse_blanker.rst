@@ -45,21 +45,23 @@ toward minus infinity:
 The output and the state update then follow from the table below, in which
 ``used`` is ``threshold`` when ``over`` is true and ``magnitude`` otherwise.
 
-========================  ======================  ======================  ===========
-Case                      Output                  total                   run
-========================  ======================  ======================  ===========
-request, run < RUN_LIMIT  0 (blanked)             unchanged               run + 1
-request, run = RUN_LIMIT  x, or the sign of x     total - average + used  unchanged
-                          times threshold when
-                          over (clipped)
-no request                x                       total - average +       0
-                                                  magnitude
-========================  ======================  ======================  ===========
+===============================  ======================  ======================  ===========
+Case                             Output                  total                   run
+===============================  ======================  ======================  ===========
+request, run < RUN_LIMIT         0 (blanked)             unchanged               run + 1
+request, run at least RUN_LIMIT  x, or the sign of x     total - average + used  unchanged
+                                 times threshold when
+                                 over (clipped)
+no request                       x                       total - average +       0
+                                                         magnitude
+===============================  ======================  ======================  ===========
 
 In every case ``hold`` becomes ``HOLD`` when ``over`` is true, and otherwise
 decreases by one unless it is already 0. ``warm`` increases by one up to 128.
 ``total`` stays below 2^22 for every m from 0 to 7, and a change of m takes
-effect with the next sample. ``BLANK_STATUS`` shows ``armed`` of each phase.
+effect with the next sample. ``BLANK_STATUS`` shows ``armed`` of each phase as
+the next sample of that phase will use it, so a write of ``ENABLE`` or
+``AVERAGE_SHIFT`` shows at once.
 
 A factor of 0 makes the floor the only threshold. A lasting rise in level by
 more than the factor is blanked for ``RUN_LIMIT`` samples, then clipped while

@@ -107,9 +107,11 @@ plateau         energy, and ``16 Pc > T Pe``
 reversal        energy, and ``16 Pc < -T Pe``, and for CENELEC-A only the
                 guard ``Pe(A) > Pe(B) << MARGIN``, where ``Pe(B)`` is the
                 CENELEC-B energy of the same phase from the previous frame
-ready           ``L`` not 0, and at least ``L + 4 * 2^w`` frames counted since
-                the last ``rst_n``, ``dp_clear``, zeroing or write of the
-                band's ``LAG`` register
+ready           ``L`` not 0, and counted from the last ``rst_n``,
+                ``dp_clear``, zeroing or write of the band's ``LAG``
+                register, the update of the ``j``-th frame since then,
+                counted from 0, is ready when ``j`` is at least
+                ``L + 4 * 2^w``
 ==============  =============================================================
 
 Each phase and band has a state (SEARCH, QUALIFIED, WAIT) and an 8-bit frame
@@ -121,12 +123,16 @@ line and the window has settled.
 ==========  ==========================================================================
 State       Next state
 ==========  ==========================================================================
-SEARCH      plateau: count + 1, and QUALIFIED with count 0 when it reaches
-            ``QUALIFY``. Otherwise count 0
+SEARCH      plateau: count + 1, and QUALIFIED with count 0 when count + 1 is at
+            least ``QUALIFY``. Otherwise count 0
 QUALIFIED   reversal: event, SEARCH. No plateau: WAIT. Count 0 in every case
 WAIT        reversal: event, SEARCH with count 0. Plateau: QUALIFIED with count 0.
-            Otherwise count + 1, and SEARCH with count 0 when it reaches ``L``
+            Otherwise count + 1, and SEARCH with count 0 when count + 1 is at
+            least ``L``
 ==========  ==========================================================================
+
+A ``QUALIFY`` of 0 therefore acts as 1, and a smaller value written during a
+count acts at the next frame.
 
 ``QUALIFY`` sets the length of the SYNCP plateau that must be seen. A CENELEC
 preamble gives about seven symbols (672 frames) of plateau at lag 96. The FCC

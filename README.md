@@ -217,7 +217,8 @@ constraints of the three modes, and a flow from RTL to GDS with the pad ring,
 macros and their interface cells, keep-out, power grid, four scan chains,
 clock trees, repair in every mode and corner, routing, four routed-database
 ECO rounds, seal ring and fill, and the hand-off views with their read-back.
-`signoff/pending` is empty.
+`signoff/pending` holds two rows, the setup miss and the missing record of
+release 1.2 (section "Release 1.2").
 
 Open or left as estimates: 98 equivalence compare points rest on random
 simulation rather than a proof, the power and BIST figures rest on models of
