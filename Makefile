@@ -237,7 +237,7 @@ signoff-function:
 
 TEST_STEPS := check-cases signoff-function ci-flow early check-floorplan check-floorplan-fault \
               check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault \
-              eco-function eco-splice-check eco-splice-check-fault metal-bench
+              eco-splice-check eco-splice-check-fault layout-function
 
 test:
 	@passed=0; failed=0; \
@@ -268,20 +268,16 @@ views: $(FLOW_DIR)/9_final.gds
 	cp $(FLOW_DIR)/9_final.gds $(VIEWS_DIR)/ocotillo.gds
 	rm -f $(VIEWS_DIR)/ocotillo.sdc
 
-# The whole chip from a clean checkout, then signoff and the project's checks.
-# Release 1.0 is judged under the release bars against its committed record
-# (BASE_RECORD=1 records it again), then the release 1.1 ECO is made on its
-# database and signed off: a plain run records the ECO's figures and
-# RELEASE=1 applies the release bars to them.
+# The delivered chip from a clean checkout: release 1.3, laid out from the
+# patched sources, then signoff and the project's checks. A plain run records
+# its figures and RELEASE=1 applies the release bars against that record.
 SIGNOFF_OUT := build/signoff/$(if $(BASE_RECORD),full,release)
 
-signoff: views
-	@failed=0; \
-	$(SUBMAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
-	$(SUBMAKE) --no-print-directory eco-signoff $(if $(RELEASE),ECO_RELEASE=1) || failed=$$((failed + 1)); \
-	echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+signoff:
+	$(SUBMAKE) --no-print-directory layout-signoff $(if $(RELEASE),LAYOUT_RELEASE=1)
 
-# Release 1.0 alone
+# Release 1.0 under the release bars against its committed record
+# (BASE_RECORD=1 records it again)
 signoff-base: views
 	@failed=0; \
 	signoff run signoff/ocotillo.toml -j 8 $(if $(BASE_RECORD),--record,--release) \
