@@ -32,6 +32,12 @@ layout-function: $(LAYOUT_SRC)/patched
 	signoff run signoff/ocotillo_1v3.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(LAYOUT_DIR)/signoff/function
 
+# The proof that the surviving idle_frames mutant cannot be seen, and its
+# bad input, on the delivered control registers
+layout-formal: $(LAYOUT_SRC)/patched
+	$(SUBMAKE) --no-print-directory formal-control-idle formal-control-idle-fault \
+	  FORMAL_CONTROL_RTL=$(LAYOUT_SRC)/rtl/control_registers.sv FORMAL_DIR=$(LAYOUT_DIR)/formal
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -65,4 +71,4 @@ layout-signoff: layout-views
 	$(LAYOUT_MAKE) views-check || failed=$$((failed + 1)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: layout-source layout-function layout-gds layout-views layout-image layout-signoff
+.PHONY: layout-source layout-function layout-formal layout-gds layout-views layout-image layout-signoff

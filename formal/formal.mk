@@ -1,11 +1,14 @@
 # ------------------------------------------------------------------------------
-# formal.mk    Formal proofs on the surviving reset mutants
+# formal.mk    Formal proofs on the surviving mutants
 # ------------------------------------------------------------------------------
 
 FORMAL_DIR     ?= build/formal
 FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_SBY     := timeout 900 sby -f
-FORMAL_OUTPUTS := controller_outputs|framer_outputs|port_outputs|write_data
+FORMAL_OUTPUTS := controller_outputs|framer_outputs|port_outputs|write_data|control_outputs
+
+# Control registers under proof, rtl/ unless a patched copy is named
+FORMAL_CONTROL_RTL ?= rtl/control_registers.sv
 
 # Runs one task of a proof and checks its verdict. A proof that is undecided,
 # times out or stops leaves no PASS and fails the target. A bad input passes
@@ -14,7 +17,8 @@ FORMAL_OUTPUTS := controller_outputs|framer_outputs|port_outputs|write_data
 define formal_task
 	@mkdir -p $(FORMAL_DIR)
 	@start=$$(date +%s); \
-	FORMAL_MUTANTS=$(FORMAL_MUTANTS) $(FORMAL_SBY) -d $(FORMAL_DIR)/$(1)_$(2) formal/$(1).sby $(2) \
+	FORMAL_MUTANTS=$(FORMAL_MUTANTS) FORMAL_CONTROL_RTL=$(FORMAL_CONTROL_RTL) \
+	  $(FORMAL_SBY) -d $(FORMAL_DIR)/$(1)_$(2) formal/$(1).sby $(2) \
 	  > $(FORMAL_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(FORMAL_DIR)/$(1)_$(2).log); \
@@ -31,7 +35,7 @@ define formal_task
 	fi
 endef
 
-.PHONY: formal-mutants formal-mutants-fault
+.PHONY: formal-mutants formal-mutants-fault formal-control-idle formal-control-idle-fault formal-force
 
 # ------------------------------------------------------------------------------
 # Mutant copies
@@ -55,6 +59,19 @@ $(FORMAL_MUTANTS)/collar_fail.sv: rtl/mbist_collar.sv formal/mutate.py
 	@mkdir -p $(@D)
 	python3 formal/mutate.py $< fail $@
 
+# The control copies are made again on every run, because FORMAL_CONTROL_RTL
+# can name another copy of the source whose date says nothing about the last
+# mutant. The bad input clears the datapath for one cycle only.
+$(FORMAL_MUTANTS)/control_idle_frames.sv: formal-force
+	@mkdir -p $(@D)
+	python3 formal/mutate.py --stuck clear_last $(FORMAL_CONTROL_RTL) idle_frames $@
+
+$(FORMAL_MUTANTS)/control_dp_clear.sv: formal-force
+	@mkdir -p $(@D)
+	python3 formal/mutate.py --stuck clear_last $(FORMAL_CONTROL_RTL) dp_clear $@
+
+formal-force:
+
 # ------------------------------------------------------------------------------
 # Proofs
 # ------------------------------------------------------------------------------
@@ -68,3 +85,10 @@ formal-mutants: $(FORMAL_MUTANTS)/mbist_status_valid.sv $(FORMAL_MUTANTS)/collar
 formal-mutants-fault: $(FORMAL_MUTANTS)/mbist_status_valid_hold.sv $(FORMAL_MUTANTS)/collar_fail.sv
 	$(call formal_task,mbist_status,fault,FAIL)
 	$(call formal_task,collar_data,fault,FAIL)
+
+formal-control-idle: $(FORMAL_MUTANTS)/control_idle_frames.sv
+	$(call formal_task,control_idle,proof,PASS)
+	$(call formal_task,control_idle,cover,PASS)
+
+formal-control-idle-fault: $(FORMAL_MUTANTS)/control_dp_clear.sv
+	$(call formal_task,control_idle,fault,FAIL)
