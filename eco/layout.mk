@@ -15,16 +15,28 @@ LAYOUT_THREADS := 12
 layout-source: $(LAYOUT_SRC)/patched
 
 # The copy is a whole project tree, so that the 1.0 flow and the project's
-# checks run in it unchanged and write to its own build folder
+# checks run in it unchanged and write to its own build folder. It is patched
+# in a scratch folder first, and only files whose content differs are copied
+# over, so that a stage of the copy's flow is redone when its inputs change
+# and not for their dates.
 LAYOUT_TREE := rtl tb flow constraints checks formal eco signoff tests design.json Makefile
+LAYOUT_NEXT := $(LAYOUT_DIR)/next
 
 $(LAYOUT_SRC)/patched: $(RTL) $(wildcard tb/*.sv) design.json $(wildcard flow/*) $(SDC) $(LAYOUT_PATCHES)
-	rm -rf $(LAYOUT_SRC)
-	mkdir -p $(LAYOUT_SRC)
-	cp -r $(LAYOUT_TREE) $(LAYOUT_SRC)/
+	rm -rf $(LAYOUT_NEXT)
+	mkdir -p $(LAYOUT_NEXT) $(LAYOUT_SRC)
+	cp -r $(LAYOUT_TREE) $(LAYOUT_NEXT)/
 	for patch_file in $(LAYOUT_PATCHES); do \
-	  patch -d $(LAYOUT_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
+	  patch -d $(LAYOUT_NEXT) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
 	done
+	cd $(LAYOUT_NEXT) && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(LAYOUT_SRC))/$$file" || \
+	    install -D -m $$(stat -c %a "$$file") "$$file" "$(abspath $(LAYOUT_SRC))/$$file" || exit 1; \
+	done
+	cd $(LAYOUT_SRC) && find $(LAYOUT_TREE) -type f | while read -r file; do \
+	  [ -e "$(abspath $(LAYOUT_NEXT))/$$file" ] || rm -f "$$file"; \
+	done
+	rm -rf $(LAYOUT_NEXT)
 	touch $@
 
 # Function checks of signoff on the delivered sources
