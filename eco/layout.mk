@@ -56,31 +56,101 @@ layout-formal: $(LAYOUT_SRC)/patched
 
 # Every stage of the 1.0 flow, at a thread count of its own
 LAYOUT_MAKE := $(SUBMAKE) --no-print-directory -C $(LAYOUT_SRC) FLOW_THREADS=$(LAYOUT_THREADS)
+LAYOUT_FLOW := $(LAYOUT_BUILD)/flow
 
-layout-gds: $(LAYOUT_SRC)/patched
-	$(LAYOUT_MAKE) gds
-
-layout-views: $(LAYOUT_SRC)/patched
-	$(LAYOUT_MAKE) views
-
-layout-image: $(LAYOUT_SRC)/patched
-	$(LAYOUT_MAKE) final-image
+layout-route: $(LAYOUT_FLOW)/8_skew.odb
 
 # ------------------------------------------------------------------------------
-# Sign-off
+# Closing ECO on the routed database
 # ------------------------------------------------------------------------------
+
+# The 1.3 database leaves the skew round with one setup miss and hold misses
+# between the preamble correlator's gated clock copies. The ECO repair of
+# release 1.1 mends them over the whole design: setup at slow on the heavier
+# wires, then hold at fast, each routing only the nets that it changed. Its
+# list of held start cells is empty, so every net is free.
+LAYOUT_ECO     := $(LAYOUT_DIR)/eco
+LAYOUT_ECO_ENV := STAGE_DIR=$(abspath $(LAYOUT_ECO)) FLOW_THREADS=$(LAYOUT_THREADS)
+LAYOUT_RUN      = cd $(LAYOUT_SRC) && $(LAYOUT_ECO_ENV)
+LAYOUT_LOGS    := $(abspath $(LAYOUT_DIR)/logs)
+
+layout-eco: $(LAYOUT_ECO)/9_final.gds
+
+# The copy's own make decides by content whether its flow is current, so the
+# start is taken again only when the routed database itself is new
+$(LAYOUT_FLOW)/8_skew.odb: $(LAYOUT_SRC)/patched
+	$(LAYOUT_MAKE) build/flow/8_skew.odb
+
+$(LAYOUT_ECO)/l0_start.odb: $(LAYOUT_FLOW)/8_skew.odb
+	@mkdir -p $(LAYOUT_ECO)
+	cp $(LAYOUT_FLOW)/8_skew.odb $@
+	: > $(LAYOUT_ECO)/start_cells.txt
+
+$(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/l0_start.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=l0_start \
+	  $(OPENROAD) flow/extract_margin.tcl)
+	$(call timed,layout_1_setup,$(LAYOUT_RUN) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=l0_start ECO_TO=l1_setup \
+	  $(OPENROAD) eco/repair.tcl)
+
+$(LAYOUT_ECO)/l2_hold.odb: $(LAYOUT_ECO)/l1_setup.odb eco/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_2_extract,$(LAYOUT_RUN) FLOW_CORNER=fast EXTRACT_STAGE=l1_setup \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call timed,layout_2_hold,$(LAYOUT_RUN) FLOW_CORNER=fast ECO_CHECK=hold ECO_FROM=l1_setup ECO_TO=l2_hold \
+	  $(OPENROAD) eco/repair.tcl)
+
+# The final stage of the flow reads 8_skew
+$(LAYOUT_ECO)/9_final.odb: $(LAYOUT_ECO)/l2_hold.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+	cp $(LAYOUT_ECO)/l2_hold.odb $(LAYOUT_ECO)/8_skew.odb
+	$(call timed,layout_3_final,$(LAYOUT_RUN) $(OPENROAD) flow/final.tcl)
+
+$(LAYOUT_ECO)/9_final.gds: $(LAYOUT_ECO)/9_final.odb flow/gds.py flow/gds.sh flow/fill.py
+	$(call timed,layout_4_gds,cd $(LAYOUT_SRC) && GDS_DIR=$(abspath $(LAYOUT_ECO)) flow/gds.sh)
+
+layout-image: $(LAYOUT_ECO)/final.png
+
+$(LAYOUT_ECO)/final.png: $(LAYOUT_ECO)/9_final.odb flow/image.tcl
+	$(call timed,layout_image,$(LAYOUT_RUN) IMAGE_FILE=$(abspath $@) xvfb-run -a -s "-screen 0 1280x1024x24" \
+	  openroad -no_init -gui flow/image.tcl)
+
+# ------------------------------------------------------------------------------
+# Views and sign-off
+# ------------------------------------------------------------------------------
+
+LAYOUT_VIEWS := $(LAYOUT_DIR)/views
+
+layout-views: $(LAYOUT_ECO)/9_final.gds
+	@mkdir -p $(LAYOUT_VIEWS)
+	$(call timed,layout_views_slow,$(LAYOUT_RUN) FLOW_CORNER=slow VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) $(OPENROAD) flow/views.tcl)
+	$(call timed,layout_views_fast,$(LAYOUT_RUN) FLOW_CORNER=fast VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) $(OPENROAD) flow/views.tcl)
+	$(call timed,layout_views_typ,$(LAYOUT_RUN) FLOW_CORNER=typ VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) $(OPENROAD) flow/views.tcl)
+	$(call timed,layout_views_bist,$(LAYOUT_RUN) FLOW_CORNER=typ VIEWS_MODE=bist VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) \
+	  $(OPENROAD) flow/views.tcl)
+	$(call timed,layout_views_shift,$(LAYOUT_RUN) FLOW_CORNER=typ VIEWS_MODE=shift VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) \
+	  $(OPENROAD) flow/views.tcl)
+	cp $(LAYOUT_ECO)/9_final.gds $(LAYOUT_VIEWS)/ocotillo.gds
+	rm -f $(LAYOUT_VIEWS)/ocotillo.sdc
 
 # A plain run records the figures, LAYOUT_RELEASE=1 applies the release bars
-# against that record
+# against that record. The project's checks run in the copy on the closing
+# ECO's database.
 LAYOUT_SIGNOFF_OUT := $(LAYOUT_DIR)/signoff/$(if $(LAYOUT_RELEASE),release,full)
+LAYOUT_CHECK_VARS  := CHECK_FLOW=$(abspath $(LAYOUT_ECO)) CHECKS_DIR=$(abspath $(LAYOUT_DIR)/checks) \
+                      CHECK_LOGS=$(LAYOUT_LOGS) \
+                      RESET_NETLISTS="$(abspath $(LAYOUT_BUILD)/synth/ocotillo.v) $(abspath $(LAYOUT_ECO)/9_final.v)" \
+                      EM_IR_DIR=$(abspath $(LAYOUT_SIGNOFF_OUT))/ir
+LAYOUT_BIST_VARS   := FINAL_NETLIST=$(abspath $(LAYOUT_ECO)/9_final.v) FINAL_DB=$(abspath $(LAYOUT_ECO)/9_final.odb) \
+                      BIST_DIR=$(abspath $(LAYOUT_DIR)/checks/bist) BIST_LOGS=$(LAYOUT_LOGS)
+LAYOUT_VIEWS_VARS  := VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) VIEWS_CHECK_DIR=$(abspath $(LAYOUT_DIR)/checks/views) \
+                      VIEWS_LOGS=$(LAYOUT_LOGS)
 
 layout-signoff: layout-views
+	@mkdir -p $(LAYOUT_LOGS)
 	@failed=0; \
 	signoff run signoff/ocotillo_1v3.toml -j 8 $(if $(LAYOUT_RELEASE),--release,--record) \
 	  --out $(LAYOUT_SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) own-checks EM_IR_DIR=$(abspath $(LAYOUT_SIGNOFF_OUT))/ir || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) bist-netlist bist-netlist-sdf || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) views-check || failed=$$((failed + 1)); \
+	$(LAYOUT_MAKE) own-checks $(LAYOUT_CHECK_VARS) || failed=$$((failed + 1)); \
+	$(LAYOUT_MAKE) bist-netlist bist-netlist-sdf $(LAYOUT_BIST_VARS) || failed=$$((failed + 1)); \
+	$(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: layout-source layout-function layout-formal layout-gds layout-views layout-image layout-signoff
+.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-views layout-image layout-signoff

@@ -7,8 +7,8 @@ design  = "eco/layout_design.json"
 
 [files]
 synth = "build/layout/src/build/synth/ocotillo.v"
-odb   = "build/layout/src/build/flow/9_final.odb"
-gds   = "build/layout/src/build/flow/9_final.gds"
+odb   = "build/layout/eco/9_final.odb"
+gds   = "build/layout/eco/9_final.gds"
 
 # ------------------------------------------------------------------------------
 # Corners
