@@ -109,7 +109,7 @@ $(LAYOUT_ECO)/9_final.gds: $(LAYOUT_ECO)/9_final.odb flow/gds.py flow/gds.sh flo
 layout-image: $(LAYOUT_ECO)/final.png
 
 $(LAYOUT_ECO)/final.png: $(LAYOUT_ECO)/9_final.odb flow/image.tcl
-	$(call timed,layout_image,$(LAYOUT_RUN) IMAGE_FILE=$(abspath $@) xvfb-run -a -s "-screen 0 1280x1024x24" \
+	$(call timed,layout_image,$(LAYOUT_RUN) IMAGE_STAGE=9_final IMAGE_FILE=$(abspath $@) xvfb-run -a -s "-screen 0 1280x1024x24" \
 	  openroad -no_init -gui flow/image.tcl)
 
 # ------------------------------------------------------------------------------
