@@ -19,10 +19,11 @@ layout-source: $(LAYOUT_SRC)/patched
 # in a scratch folder first, and only files whose content differs are copied
 # over, so that a stage of the copy's flow is redone when its inputs change
 # and not for their dates.
-LAYOUT_TREE := rtl tb flow constraints checks formal eco signoff tests design.json Makefile
+LAYOUT_TREE := rtl tb flow constraints checks formal eco signoff tests doc design.json Makefile
 LAYOUT_NEXT := $(LAYOUT_DIR)/next
 
-$(LAYOUT_SRC)/patched: $(RTL) $(wildcard tb/*.sv) design.json $(wildcard flow/*) $(SDC) $(LAYOUT_PATCHES)
+$(LAYOUT_SRC)/patched: $(RTL) $(wildcard tb/*.sv) design.json $(wildcard flow/*) $(SDC) $(wildcard doc/*.rst doc/*/*.rst) \
+                       $(LAYOUT_PATCHES)
 	rm -rf $(LAYOUT_NEXT)
 	mkdir -p $(LAYOUT_NEXT) $(LAYOUT_SRC)
 	cp -r $(LAYOUT_TREE) $(LAYOUT_NEXT)/
