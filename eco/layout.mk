@@ -144,14 +144,17 @@ LAYOUT_BIST_VARS   := FINAL_NETLIST=$(abspath $(LAYOUT_ECO)/9_final.v) FINAL_DB=
 LAYOUT_VIEWS_VARS  := VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) VIEWS_CHECK_DIR=$(abspath $(LAYOUT_DIR)/checks/views) \
                       VIEWS_LOGS=$(LAYOUT_LOGS)
 
+layout-own-checks:
+	$(LAYOUT_MAKE) own-checks $(LAYOUT_CHECK_VARS)
+
 layout-signoff: layout-views
 	@mkdir -p $(LAYOUT_LOGS)
 	@failed=0; \
 	signoff run signoff/ocotillo_1v3.toml -j 8 $(if $(LAYOUT_RELEASE),--release,--record) \
 	  --out $(LAYOUT_SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) own-checks $(LAYOUT_CHECK_VARS) || failed=$$((failed + 1)); \
+	$(SUBMAKE) --no-print-directory layout-own-checks || failed=$$((failed + 1)); \
 	$(LAYOUT_MAKE) bist-netlist bist-netlist-sdf $(LAYOUT_BIST_VARS) || failed=$$((failed + 1)); \
 	$(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-views layout-image layout-signoff
+.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-views layout-image layout-own-checks layout-signoff
