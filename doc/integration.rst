@@ -438,6 +438,15 @@ views of section 7 were rebuilt from the ECO database and read back. The 1.1
 release was built as the 1.0 rebuild followed by ``make eco-signoff`` on its
 database, not as one ``make signoff`` from an empty build folder.
 
+Release 1.3 passed every sign-off check of its own configuration (Release 1.3
+Layout, section 5), with a fast-corner hold margin of 0.052 ns, and BIST on its
+netlist, but it is not signed off: its clk register-tree skew is 0.581 ns at
+the slow corner against 0.45 ns and 0.387 ns at the fast corner against
+0.17 ns. Sign-off times every path with the propagated clocks, and hold is
+met there with delay cells on the register-to-register paths that the skew
+exposes, so the skew bound of the specification is a design margin that this
+layout does not keep, not a timing failure that sign-off sees.
+
 8.2 CENELEC-A guard
 -------------------
 

@@ -27,6 +27,8 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.1 ECO, first run             43c3e15  GDS, signoff slack   -0.435      -1.337      0.031       0         0/-    -               53.9%
 1.1 ECO, release 1.1 run       5b3a649  GDS, signoff         0.000       0.000       0.035       0         0/0    927,850         53.9%
 1.2 metal ECO, release run     0dc20f8  GDS, signoff         -0.535      -2.992      0.035       0         0/-    927,850         53.9%
+1.3 layout, flow database      c56cdec  GDS, signoff --only  -0.021      -0.021      -0.080      0         0/-    -               -
+1.3 layout, closing ECO        c1c4def  GDS, signoff         0.000       0.000       0.052       0         0/0    923,582         53.8%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -58,6 +60,10 @@ The records below give the cause and the fix for each.
   comparison, the figures against 1.1, sign-off with its setup miss, the own
   checks, BIST and views, the ``packet_type`` listing and the earlier
   attempts. ``metal.png`` is its layout with the spare cells marked.
+- ``layout.rst``: the release 1.3 layout of the patched sources by the 1.0
+  flow, the bench on the 1.2 RTL, the first sign-off's setup and hold misses,
+  the closing ECO, sign-off with its record, and the clock-tree skew that
+  keeps the release from being signed off. ``layout.png`` is its layout.
 - ``signoff.csv``: the main figures of the release pass (``ocotillo``) and of
   the release 1.1 run (``ocotillo_eco``), written by ``signoff run --record``.
 - ``routed.png``: the release pass's layout. ``congestion.png``: the

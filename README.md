@@ -9,95 +9,84 @@ CENELEC-A, CENELEC-B and FCC preambles, and sends eight channels per phase and
 the detection events to the host on an 8-bit link. The chip has ten SRAM macros
 with March C- BIST, full scan in four chains and a 64-pad ring.
 
-<img src="runs/routed.png" width="400" alt="Routed Ocotillo-DFE die">
+<img src="runs/layout.png" width="400" alt="Routed Ocotillo-DFE die, release 1.3">
 
-Release 1.0 is commit 6e7f839. Its release run (`make signoff RELEASE=1` in
-a clean clone of that commit) ended with **SIGNOFF PASS ocotillo: 30 passed**
-under the release bars, every recorded figure equal to the record, and every
-check of the project's own passes, the clk register skew at both corners
-included. The same command in a clean clone of 6e7f839 with an empty build
-folder rebuilt release 1.0 in one run of 4 hours 8 minutes and gave the same
-verdict with all 18 recorded figures equal (`runs/rebuild.rst`).
+Release 1.3 is the delivered design. It holds the logic of release 1.2 with
+one correction: a `CONTROL` write whose register-bus pulse falls in the last
+cycle of a frame now acts at the next frame cycle 0, where releases 1.0 to 1.2
+acted a frame late (interface specification, section 10). It is a new layout
+of the patched sources by the 1.0 flow in the same die, pad ring and
+floorplan, with a closing ECO on the routed database. `make signoff` builds it
+from a clean checkout and signs it off on `signoff/ocotillo_1v3.toml`.
+**Release 1.3 is not signed off.** Its record run (`make signoff` in a clean
+clone of commit c1c4def) gave **SIGNOFF PASS ocotillo_1v3: 29 passed**, and
+every check of the project's own passed but one: the clk register-tree skew
+is 0.581 ns at slow and 0.387 ns at fast, over the specification's bounds of
+0.45 and 0.17 ns (`signoff/pending`, row `clock_tree_1v3`).
 
-Release 1.1 is a functional ECO on the routed 1.0 database that adds the
-CENELEC-A tilt guard (design review row S5). `make eco-signoff` in a clean
-clone of commit 5b3a649, whose build folder held only the 1.0 database of the
-one-run rebuild, built every ECO stage, and sign-off on its database at commit
-18ea200 gave **SIGNOFF PASS ocotillo_eco: 29 passed** with `--record`, the
-frozen check against the 1.0 database included. With that record committed,
-`signoff run --release` on the same database gave **SIGNOFF PASS
-ocotillo_eco: 30 passed** under the release bars, with the record check 19 of 19.
-Every check of the project's own passed on the ECO database, and BIST passed
-on its netlist, clean, with one stuck bit per macro and with SDF at the slow
-and fast corners. The two parts ran apart: one `make signoff` runs both
-releases in about 7 hours at eight threads, and that single run has not been
-made (section "What is closed and open"). `runs/eco.rst` records the
-ECO run.
+Releases 1.0 to 1.2 stay buildable from the same sources, since the 1.0 RTL
+and scripts are unchanged and every later change is a patch in `eco/`. Release
+1.0 (commit 6e7f839) passed sign-off under the release bars and was rebuilt
+from an empty build folder in one run with the same verdict
+(`runs/rebuild.rst`). Release 1.1, a functional ECO on the 1.0 database that
+adds the CENELEC-A tilt guard, passed sign-off under the release bars
+(`runs/eco.rst`). Release 1.2, a metal-only ECO on the 1.1 database that lets
+events win over clearing writes and adds `REVISION`, is not signed off: setup
+misses by 0.535 ns at slow on the `reg_address` read path (`runs/metal.rst`).
 
-Release 1.2 is a metal-only ECO on the routed 1.1 database: on 26 of its
-spare cells, with every cell where it is, it makes a detection win over a
-clear of `DETECT_FLAGS`, lets the four datapath event counters count an event
-that meets their clearing write, and adds the `REVISION` register (0x0012 at
-control address 0x0B). **Release 1.2 is not signed off.** Its release run in a
-clean clone (commit 0dc20f8, the 1.1 release build as its start) built every
-1.2 stage, and `signoff run --record` on its database failed `slack`, with
-23 checks passed and 7 (among them `rtl` and `drc`) not ended at the commit: setup misses by 0.535 ns at the slow corner on 13 endpoints of the
-`reg_address` read path, which a spare's 400 um tap on one of its nets now loads. No repair may
-mend it in a metal-only change, and `signoff/pending` lists it (section
-"Release 1.2").
-
-The RTL is frozen together with the die outline: a square die of 2,334 um,
+The 1.0 RTL is frozen together with the die outline: a square die of 2,334 um,
 5,447,556 um2, with a core of 1,613.76 x 1,610.28 um. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of the
-release pass, whose record run is a `make signoff` in a clean clone of commit
-3989775 (`runs/release.rst` says how its build folder took the earlier stages),
-unless the run column names another.
+The table gives each target of the specification against release 1.3, whose
+figures come from its record run (`runs/layout.rst`): `make signoff` in a
+clean clone of commit c1c4def, with `signoff run --record`
+(`runs/signoff.csv`, level `ocotillo_1v3`), the project's own checks, BIST on
+the final netlist and the views' read-back on the same database. The release
+1.0 column is its release pass (`runs/release.rst`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 | Release 1.0 |
 |---|---|---|---|
-| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design; worst path between two flops 0.239 ns in func and bist at slow (sign-off's report) and 19.5 ns at the 40 ns shift period (`make corner-reports`) | release pass |
-| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.034 ns (fast) | release pass |
-| Throughput | at most 112 clk cycles per sample and phase | 112 | bench `test=workload`, release pass |
-| Link load | 20 to 30% | 23.3% | bench `test=workload`, release pass |
-| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the release netlist 2,581 cycles from the end of the start packet, each macro's stuck bit in its own fail bit, clean runs with SDF at slow and fast (estimate on the project's SRAM models) | bench `test=bist`; `make bist-netlist`, release pass |
-| Size | 40,809 logic cells at RTL freeze (specification section 10.8), first estimated at about 32,000 | 40,809 logic cells, `NOTCH_SECTIONS` = 4 | release pass |
-| Utilization | 52 to 54% of the whole core | 53.51% on the routed layout | `make check-utilization`, release pass |
-| Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 (`die_area_um2` goal met) | release pass |
-| Keep-out | 250 x 250 um northeast, empty | empty on every layer | `make check-floorplan`; fill script check |
-| Scan | four chains within 2% | 1,619, 1,619, 1,619 and 1,618 flops, each shifts a pattern intact | `make check-scan-shift`, release pass |
-| IR drop | 3% per rail | 0.26% on VDD (3.10 mV) | release pass |
-| Power | estimate from the workload activity | 39.2 mW, of which 15.2 mW clock (estimate, SRAMs from the kit's Liberty) | release pass |
-| Electromigration | within the LEF limits | every layer within its DC limit | `make check-em`, release pass |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | met: 943 pairs, none closer than 5.0 um | `make check-tm2`, release pass |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over at any corner | release pass |
-| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | 0.393 ns at slow, 0.138 ns at fast | `make check-clock-tree`, release pass |
-| Antenna | technology LEF rules | clean | release pass |
-| DRC | no marker | clean, density included, with the fill at 2.0 um width and 0.6 um space | release pass |
-| LVS | clean | clean | release pass |
-| Hand-off views | each read back by its consuming tool | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back | `make views-check`, release pass |
+| Clock | 134.4 MHz (7.44048 ns), slow corner, 0.22 ns setup uncertainty | met in func, bist and shift at every corner; worst 0 ns at a lockup latch, which borrows by design | met in func, bist and shift; worst 0 ns at a lockup latch, which borrows by design; worst path between two flops 0.239 ns |
+| Hold | 0.05 ns uncertainty, every mode and corner | met, worst 0.052 ns | met, worst 0.034 ns (fast) |
+| Throughput | at most 112 clk cycles per sample and phase | 112 (bench `test=workload`) | 112 |
+| Link load | 20 to 30% | 23.3% (bench `test=workload`) | 23.3% |
+| Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the final netlist 2,581 cycles, each macro's stuck bit in its own fail bit, clean runs with SDF at slow and fast (estimate on the project's SRAM models) | 2,584 cycles on the RTL, 2,581 on the netlist; stuck bits and SDF runs pass |
+| Size | 40,809 logic cells at RTL freeze (specification section 10.8) | 41,142 logic cells (41,186 as sign-off counts them), 333 more than 1.0 for the tilt guard, the event changes and the RUN correction | 40,809 logic cells |
+| Utilization | 52 to 54% of the whole core | 53.76% on the routed layout | 53.51% |
+| Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 | 5,447,556 um2 |
+| Keep-out | 250 x 250 um northeast, empty | empty (the floorplan and fill scripts of 1.0) | empty on every layer |
+| Scan | four chains within 2% | 6,481 flops in four chains 0.06% apart, each shifts a random pattern intact | 1,619, 1,619, 1,619 and 1,618 flops, each shifts intact |
+| IR drop | 3% per rail | 0.28% on VDD (3.35 mV), 0.18% on VSS | 0.26% on VDD (3.10 mV) |
+| Power | estimate from the workload activity | 39.6 mW (estimate, SRAMs from the kit's Liberty) | 39.2 mW (estimate) |
+| Electromigration | within the LEF limits | every layer within its DC limit | every layer within its DC limit |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 943 pairs, none closer than 5.0 um | 943 pairs, none closer than 5.0 um |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over at any corner | none over at any corner |
+| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | **0.581 ns at slow, 0.387 ns at fast (missed)** | 0.393 ns at slow, 0.138 ns at fast |
+| Antenna | technology LEF rules | clean | clean |
+| DRC | no marker | clean, density included | clean, density included |
+| LVS | clean | clean | clean |
+| Hand-off views | each read back by its consuming tool | written; the read-back had not ended at this commit | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back |
+| RUN written at the frame boundary | acts at the next frame cycle 0 (specification section 7.8.4) | six bench cases pass, `bench_run_boundary_misses` 0 (goal at most 0) | acts a frame late from frame cycle 895 (2 of the 6 cases miss on the 1.2 RTL) |
+| Events at a clearing write | no event lost | `bench_lost_events` 0 (goal at most 0) | 7 lost over 21 cases (1.1 RTL) |
+| CENELEC-A event for a tilted CENELEC-B preamble | none | none up to 20 dB (`bench_tilt_db` 20, goal at least 10) | from 1 dB in the model |
 
-The figures come from the record run's `signoff run --record`
-(`runs/signoff.csv`) and from `make own-checks`, `make bist-netlist` and
-`make views-check` on the same database. `runs/release.rst` records the pass.
-
-Verification on the RTL and the netlists of that run is summarized below.
+Verification on the release 1.3 sources and netlists is summarized below.
 
 | Check | Result |
 |---|---|
-| bench, ten runs | all pass, about 20 s of simulation |
-| coverage | lines 98.2% and branches 98.0% |
+| bench, twelve runs | all pass, 54 s of simulation in the record run |
+| coverage | lines 99.3% and branches 99.1% |
 | mutants | 28 of 30 caught over all modules, 20 of 20 in control logic; the two survivors proven unobservable (below) |
-| gate-level bench (`signoff` gatesim) | all 20 runs pass on the synthesized and the routed netlist, BIST included |
-| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 20,850 of 20,948 compare points proved and 98 (bits of `u_fft16.partial_high` among them) on 20,000 random cycles |
-| four-state reset simulation | no control output unknown after a 160 ns reset (0 of 13), on the synthesized and the routed netlist |
+| gate-level bench (`signoff` gatesim) | all 12 runs pass on the synthesized and the final netlist, from three random starts and from all ones (24 items) |
+| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 6,398 of 6,493 registers proved, 95 compare points (bits of `u_fft16.partial_high` among them) on 20,000 random cycles, no listing needed; final netlist proved equal to the synthesized one |
+| four-state reset simulation | no control output unknown after a 160 ns reset (0 of 13), on the synthesized and the final netlist |
 | BIST on the routed netlist | clean run and one run per macro with a stuck bit pass, and clean runs with SDF at slow and fast |
 
-Two mutants survive sign-off's mutation check, and formal proofs in `formal/`
-(`make formal-mutants`) show that neither can be seen. Each proof drives the
+Two mutants survive sign-off's mutation check of release 1.0, and formal
+proofs in `formal/` (`make formal-mutants`) show that neither can be seen. Each proof drives the
 original RTL and a copy with the one lost reset from the same inputs. The copy
 is made by `formal/mutate.py`, which ties the flop's reset inactive as the
 mutant does. The pin reset is held for the first 21 clk edges and is free
@@ -118,6 +107,40 @@ reset, and `make formal-mutants-fault` shows that the same flow finds a
 counterexample for a status flop held through the reset and for a collar fail
 bit without a reset. The macro itself, test mode with its reset bypass, and the
 kit clock gate (modelled as a latch and an AND gate) are not proven.
+
+On the release 1.3 sources the survivors are the first of these
+(`u_mbist.status_valid`, the same RTL) and a stuck condition in
+`control_registers`, which loads `idle_frames` with 2 in every `dp_clear`
+cycle instead of only the last. `make layout-formal` proves the second
+unobservable in the same way: the original control registers against the
+mutated copy (`formal/mutate.py --stuck`), every output equal, by k-induction
+at depth 4 with invariants that equate all other state and `idle_frames`
+whenever `dp_clear` is low. Its cover reaches a clear that ends and a new
+zeroing start, and the bad input, a `dp_clear` that ends after one cycle,
+gives a counterexample on the outputs. The cover does not reach a state in
+which the two `idle_frames` differ, which needs a full start and stop first.
+
+## Release 1.3
+
+Releases 1.0 to 1.2 decide a datapath stop at frame cycle 895 from the `RUN`
+register as it stood before a write taken in that same cycle. A clear of
+`RUN` written there let one more frame be processed and sent, and a set
+written there after a clear did not cancel the stop, so the datapath drained,
+zeroed and started again with a new `START_FRAME`, losing about three frames
+of packets of every phase. `eco/run.patch` takes the stop decision from `RUN`
+after the write and lets a set while the datapath runs queue no start, and
+sets `REVISION` to 0x0013. It applies after `eco/guard.patch` and
+`eco/events.patch`, and adds six bench cases (the frame-boundary row of the
+table above).
+
+The change is laid out anew rather than as an ECO: the 1.2 metal-only change
+had already missed setup for want of repair, and the new layout carries all
+three patches with the 1.0 flow's repair and closure rounds. `make
+layout-source` writes the patched copy of the project to `build/layout/src`,
+where the 1.0 flow runs unchanged at twelve threads. The flow's database
+missed setup by 0.021 ns and hold by 0.080 ns at sign-off, so a closing ECO
+(`make layout-eco`) runs the release 1.1 repair over every net: setup at slow
+on heavier wires, then hold at fast. `runs/layout.rst` records the run.
 
 ## Release 1.1
 
@@ -211,19 +234,42 @@ extraction).
 
 ## What is closed and open
 
-Closed: the specification, the reference model, the RTL of every unit (frozen),
-the self-checking bench, line and branch coverage, the surviving mutants, the
-constraints of the three modes, and a flow from RTL to GDS with the pad ring,
-macros and their interface cells, keep-out, power grid, four scan chains,
-clock trees, repair in every mode and corner, routing, four routed-database
-ECO rounds, seal ring and fill, and the hand-off views with their read-back.
-`signoff/pending` holds two rows, the setup miss and the missing record of
-release 1.2 (section "Release 1.2").
+Closed: the specification, the reference model, the RTL of every unit (the
+1.0 RTL frozen, later changes as patches), the self-checking bench, line and
+branch coverage, the surviving mutants, the constraints of the three modes,
+and a flow from RTL to GDS with the pad ring, macros and their interface
+cells, keep-out, power grid, four scan chains, clock trees, repair in every
+mode and corner, routing, four routed-database ECO rounds, seal ring and
+fill, and the hand-off views with their read-back. `signoff/pending` holds
+two rows, the setup miss and the missing record of release 1.2 (section
+"Release 1.2").
 
-Open or left as estimates: 98 equivalence compare points rest on random
-simulation rather than a proof, the power and BIST figures rest on models of
-the SRAMs, and the release 1.0 CENELEC-A guard holds only through a few dB of
-channel tilt (design review row S5). The integration notes list these limits.
+Open or left as estimates: equivalence compare points that rest on random
+simulation rather than a proof, and the power and BIST figures, which rest on
+models of the SRAMs. The integration notes list these limits.
+
+Release 1.3: the patch, its bench cases, coverage, mutants and the proof of
+the new survivor, the layout by the 1.0 flow, the closing ECO, sign-off with
+its record (SIGNOFF PASS, 29 checks), BIST on the final netlist and the
+project's checks but one are done. Open or left as noted:
+
+- The clk register-tree skew misses the specification's bounds (0.581 ns at
+  slow against 0.45, 0.387 ns at fast against 0.17), so the release is not
+  signed off. The 1.0 skew round reached 0.393 and 0.138 ns on the 1.0
+  layout, but on this one its delay buffers left the correlator's sum-ring
+  registers 0.2 ns later at slow than it estimated, and sign-off then read
+  hold misses between the sum-ring gate copies, which the closing ECO mended
+  with delay cells. A skew round on the closing ECO's database has not been
+  tried.
+- The release bars (`--release`) on the recorded database had not ended at this commit.
+- The layout has no spare cells, which release 1.1 placed for later metal-only
+  changes; `eco/spares.tcl` has not been run on it.
+- The flow ran at twelve threads, and the run's later stages in the same
+  clone after it was brought to later commits, which change no input of the
+  flow (`runs/layout.rst` section 7). One `make signoff` from an empty build
+  folder at the final commit has not been run.
+- The bench's twelve runs took 54 s of RTL simulation in the record run, over
+  the 40 s that sign-off advises.
 
 Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
 splice and its check, the ECO stages with spares, the ECO sign-off with its
@@ -272,7 +318,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, and the mutant proofs |
+| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants on the 1.0 sources and on the delivered 1.3 sources, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, the 1.1 splice checks, and the mutant proofs of both |
 | `make synth` | flat synthesis to `build/synth/ocotillo.v` with the cell count |
 | `make place` | floorplan, power grid, scan flops and placement to `build/flow/4_place.odb` |
 | `make gds` | scan stitching, clock trees, repair, routing, the four routed-database ECO rounds, final database and GDS with seal ring and fill |
@@ -287,8 +333,12 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make eco-signoff` | release 1.1 alone on the 1.0 database in `build/flow`: the ECO stages, `signoff run --record` on `signoff/ocotillo_eco.toml`, its own checks, BIST on its netlist and its views read back; `ECO_RELEASE=1` applies the release bars |
 | `make metal-gds` | release 1.2: both patches, synthesis, the digest check of the 1.1 start in `build/eco/flow`, the change on spares, rewiring, routing of the changed nets, final database and GDS in `build/metal/flow` |
 | `make metal-signoff` | release 1.2 on that start: views, the splice, wiring and GDS-digest checks with their bad-input runs, `signoff run --record` on `signoff/ocotillo_metal.toml`, own checks, BIST on its netlist and its views read back; `METAL_RELEASE=1` applies the release bars |
-| `make metal-bench` | signoff's lock, design and bench on the release 1.2 sources (in `make test`) |
-| `make signoff` | both releases: `signoff-base`, then `eco-signoff`; `RELEASE=1` applies the release bars to the ECO against its committed record |
+| `make metal-bench` | signoff's lock, design and bench on the release 1.2 sources |
+| `make layout-source` | release 1.3 sources: a copy of the project with `eco/guard.patch`, `eco/events.patch` and `eco/run.patch` applied, in `build/layout/src` |
+| `make layout-function` | signoff's lock, design, bench, coverage and mutants on the release 1.3 sources (in `make test`); `make layout-formal` proves its surviving control mutant (in `make test`) |
+| `make layout-eco` | release 1.3: the 1.0 flow in the copy at twelve threads to its fourth ECO round, then the closing ECO (setup at slow, hold at fast) and the final database and GDS in `build/layout/eco` |
+| `make layout-signoff` | release 1.3: views, `signoff run --record` on `signoff/ocotillo_1v3.toml`, the project's own checks, BIST on the final netlist and the views read back; `LAYOUT_RELEASE=1` applies the release bars |
+| `make signoff` | the delivered release 1.3 from a clean checkout: `layout-signoff`; `RELEASE=1` applies the release bars against its committed record |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 A dry run (`make -n`) of any target starts no run.
