@@ -152,7 +152,7 @@ cycles, with no register listed as recoded. The release bars (``--release``) on 
 BIST on the final netlist passed: the clean run and one run per macro with a
 stuck bit (2,581 cycles, each fault in its own fail bit), and clean runs with
 SDF at slow and fast. The reset, scan, utilization (53.76%),
-electromigration and TopMetal2 checks passed. The views' read-back had not ended at this commit.
+electromigration and TopMetal2 checks passed. The views were written from this database and each read back by its consuming tool (GDS, LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs). ``make signoff`` ended after 64 minutes with one step failed, the own checks, for the reason below.
 
 The clock-tree check first failed in the record run for want of its bounds,
 because the copy did not hold the specification. With the copy fixed

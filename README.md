@@ -68,7 +68,7 @@ the final netlist and the views' read-back on the same database. The release
 | Antenna | technology LEF rules | clean | clean |
 | DRC | no marker | clean, density included | clean, density included |
 | LVS | clean | clean | clean |
-| Hand-off views | each read back by its consuming tool | written; the read-back had not ended at this commit | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back |
+| Hand-off views | each read back by its consuming tool | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back | GDS, LEF, Liberty at three corners, both netlists, SPEF and the three mode SDCs read back |
 | RUN written at the frame boundary | acts at the next frame cycle 0 (specification section 7.8.4) | six bench cases pass, `bench_run_boundary_misses` 0 (goal at most 0) | acts a frame late from frame cycle 895 (2 of the 6 cases miss on the 1.2 RTL) |
 | Events at a clearing write | no event lost | `bench_lost_events` 0 (goal at most 0) | 7 lost over 21 cases (1.1 RTL) |
 | CENELEC-A event for a tilted CENELEC-B preamble | none | none up to 20 dB (`bench_tilt_db` 20, goal at least 10) | from 1 dB in the model |
