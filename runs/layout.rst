@@ -152,7 +152,8 @@ cycles, with no register listed as recoded. The release bars (``--release``) on 
 BIST on the final netlist passed: the clean run and one run per macro with a
 stuck bit (2,581 cycles, each fault in its own fail bit), and clean runs with
 SDF at slow and fast. The reset, scan, utilization (53.76%),
-electromigration and TopMetal2 checks passed. The views were written from this database and each read back by its consuming tool (GDS, LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs). ``make signoff`` ended after 64 minutes with one step failed, the own checks, for the reason below.
+electromigration and TopMetal2 checks passed, and ``check-floorplan`` in the
+copy passed on its placement (pads, macros, keep-out, layers, scan flops). The views were written from this database and each read back by its consuming tool (GDS, LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs). ``make signoff`` ended after 64 minutes with one step failed, the own checks, for the reason below.
 
 The clock-tree check first failed in the record run for want of its bounds,
 because the copy did not hold the specification. With the copy fixed
@@ -171,8 +172,10 @@ with 407 delay buffers and estimated the slow spread at 0.399 ns (2.245 to
 2.644 ns), but after routing the latest registers are the correlator's sum
 ring behind its gate copies, at 2.86 ns, while the earliest,
 ``u_preamble_correlator.factor_other`` and ``u_fft16`` terms, lie at 2.28 to
-2.37 ns. The capturing sum-ring branch carries four of the round's delay
-buffers, which also made the hold misses of section 3. The release is
+2.37 ns. The capturing sum-ring branch carries four of the round's
+``sg13g2_buf_1`` delay buffers, which also made the hold misses of section 3,
+and the ``u_fft16`` bin gate six, so the round stacked buffers whose slow
+delay it underestimated. The release is
 therefore not signed off, and ``signoff/pending`` holds the row
 ``clock_tree_1v3``. A skew round on the closing ECO's database, with the
 slow arrivals taken after its own routing, has not been tried.

@@ -57,7 +57,7 @@ the final netlist and the views' read-back on the same database. The release
 | Size | 40,809 logic cells at RTL freeze (specification section 10.8) | 41,142 logic cells (41,186 as sign-off counts them), 333 more than 1.0 for the tilt guard, the event changes and the RUN correction | 40,809 logic cells |
 | Utilization | 52 to 54% of the whole core | 53.76% on the routed layout | 53.51% |
 | Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 | 5,447,556 um2 |
-| Keep-out | 250 x 250 um northeast, empty | empty (the floorplan and fill scripts of 1.0) | empty on every layer |
+| Keep-out | 250 x 250 um northeast, empty | no cell, wire or strap in it at placement (`check-floorplan` in the copy), and the fill leaves it out | empty on every layer |
 | Scan | four chains within 2% | 6,481 flops in four chains 0.06% apart, each shifts a random pattern intact | 1,619, 1,619, 1,619 and 1,618 flops, each shifts intact |
 | IR drop | 3% per rail | 0.28% on VDD (3.35 mV), 0.18% on VSS | 0.26% on VDD (3.10 mV) |
 | Power | estimate from the workload activity | 39.6 mW (estimate, SRAMs from the kit's Liberty) | 39.2 mW (estimate) |
@@ -276,8 +276,9 @@ splice and its check, the ECO stages with spares, the ECO sign-off with its
 record and its release bars (SIGNOFF PASS, 30 checks), the own checks, BIST
 and the views on the ECO database are done. Open or left as noted:
 
-- One `make signoff` from an empty build folder rebuilds 1.0 and then the
-  ECO, which takes about 7 hours at eight threads. It has run in two parts:
+- `make signoff-base` and then `make eco-signoff` from an empty build folder
+  rebuild 1.0 and the ECO in about 7 hours at eight threads. They have run in
+  two parts:
   the 1.0 part as the one-run rebuild at 6e7f839 (`runs/rebuild.rst`; the 1.0
   sources are unchanged since), and the ECO part as `make eco-signoff` on that
   run's database (`runs/eco.rst`).
