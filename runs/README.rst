@@ -29,6 +29,7 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.2 metal ECO, release run     0dc20f8  GDS, signoff         -0.535      -2.992      0.035       0         0/-    927,850         53.9%
 1.3 layout, flow database      c56cdec  GDS, signoff --only  -0.021      -0.021      -0.080      0         0/-    -               -
 1.3 layout, closing ECO        c1c4def  GDS, signoff         0.000       0.000       0.052       0         0/0    923,582         53.8%
+1.3 layout, release bars       9be719e  signoff --release    0.000       0.000       0.052       0         0/0    923,582         53.8%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.

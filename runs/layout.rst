@@ -144,7 +144,15 @@ utilization            53.51%        53.76%
 
 The RTL comparison proved 6,398 of 6,493 registers against the patched RTL
 and left 95 compare points of ``u_fft16.partial_high`` to 20,000 random
-cycles, with no register listed as recoded. The release bars (``--release``) on the same database had not ended at this commit.
+cycles, with no register listed as recoded.
+
+With the record committed (9be719e), ``signoff run --release`` on the same
+database ended after 44 minutes with the lines below.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ocotillo_1v3: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 6. Own checks, BIST and views
 =============================

@@ -20,9 +20,11 @@ floorplan, with a closing ECO on the routed database. `make signoff` builds it
 from a clean checkout and signs it off on `signoff/ocotillo_1v3.toml`.
 **Release 1.3 is not signed off.** Its record run (`make signoff` in a clean
 clone of commit c1c4def) gave **SIGNOFF PASS ocotillo_1v3: 29 passed**, and
-every check of the project's own passed but one: the clk register-tree skew
-is 0.581 ns at slow and 0.387 ns at fast, over the specification's bounds of
-0.45 and 0.17 ns (`signoff/pending`, row `clock_tree_1v3`).
+`signoff run --release` on the same database with that record committed gave
+**SIGNOFF PASS ocotillo_1v3: 30 passed** under the release bars, with the
+record check 21 of 21. Every check of the project's own passed but one: the
+clk register-tree skew is 0.581 ns at slow and 0.387 ns at fast, over the
+specification's bounds of 0.45 and 0.17 ns (`signoff/pending`, row `clock_tree_1v3`).
 
 Releases 1.0 to 1.2 stay buildable from the same sources, since the 1.0 RTL
 and scripts are unchanged and every later change is a patch in `eco/`. Release
@@ -250,7 +252,8 @@ models of the SRAMs. The integration notes list these limits.
 
 Release 1.3: the patch, its bench cases, coverage, mutants and the proof of
 the new survivor, the layout by the 1.0 flow, the closing ECO, sign-off with
-its record (SIGNOFF PASS, 29 checks), BIST on the final netlist and the
+its record (SIGNOFF PASS, 29 checks) and its release bars (SIGNOFF PASS, 30
+checks), BIST on the final netlist and the
 project's checks but one are done. Open or left as noted:
 
 - The clk register-tree skew misses the specification's bounds (0.581 ns at
@@ -261,7 +264,6 @@ project's checks but one are done. Open or left as noted:
   hold misses between the sum-ring gate copies, which the closing ECO mended
   with delay cells. A skew round on the closing ECO's database has not been
   tried.
-- The release bars (`--release`) on the recorded database had not ended at this commit.
 - The layout has no spare cells, which release 1.1 placed for later metal-only
   changes; `eco/spares.tcl` has not been run on it.
 - The flow ran at twelve threads, and the run's later stages in the same
