@@ -23,7 +23,7 @@ LAYOUT_TREE := rtl tb flow constraints checks formal eco signoff tests doc desig
 LAYOUT_NEXT := $(LAYOUT_DIR)/next
 
 $(LAYOUT_SRC)/patched: $(RTL) $(wildcard tb/*.sv) design.json $(wildcard flow/*) $(SDC) $(wildcard doc/*.rst doc/*/*.rst) \
-                       $(LAYOUT_PATCHES)
+                       $(LAYOUT_PATCHES) $(wildcard eco/*.tcl eco/*.py eco/*.txt)
 	rm -rf $(LAYOUT_NEXT)
 	mkdir -p $(LAYOUT_NEXT) $(LAYOUT_SRC)
 	cp -r $(LAYOUT_TREE) $(LAYOUT_NEXT)/
@@ -87,10 +87,35 @@ $(LAYOUT_ECO)/l0_start.odb: $(LAYOUT_FLOW)/8_skew.odb
 	cp $(LAYOUT_FLOW)/8_skew.odb $@
 	: > $(LAYOUT_ECO)/start_cells.txt
 
-$(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/l0_start.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
-	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=l0_start \
+# Two rounds of written clk tree edits (eco/skew_1.txt, eco/skew_2.txt) bring
+# the register arrivals within the specification's skew bounds at both
+# corners, on routed wires, ahead of the timing repair. Each round's edits
+# were read from the arrivals of the stage before it, which
+# layout-skew-report prints.
+$(LAYOUT_ECO)/s1_skew.odb: $(LAYOUT_ECO)/l0_start.odb $(LAYOUT_SRC)/patched eco/skew.tcl eco/skew_1.txt $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_s1_skew,$(LAYOUT_RUN) ECO_FROM=l0_start ECO_TO=s1_skew SKEW_EDITS=eco/skew_1.txt \
+	  $(OPENROAD) eco/skew.tcl)
+
+$(LAYOUT_ECO)/s2_skew.odb: $(LAYOUT_ECO)/s1_skew.odb eco/skew.tcl eco/skew_2.txt $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_s2_skew,$(LAYOUT_RUN) ECO_FROM=s1_skew ECO_TO=s2_skew SKEW_EDITS=eco/skew_2.txt \
+	  $(OPENROAD) eco/skew.tcl)
+
+# Register arrivals of a stage at one corner, and the spread of both
+$(LAYOUT_ECO)/%_clock_slow.tsv $(LAYOUT_ECO)/%_clock_fast.tsv: $(LAYOUT_ECO)/%.odb eco/clock_arrivals.tcl
+	$(call timed,layout_$*_clock_slow,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=slow CLOCK_STAGE=$* \
+	  $(OPENROAD) eco/clock_arrivals.tcl)
+	$(call timed,layout_$*_clock_fast,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=fast CLOCK_STAGE=$* \
+	  $(OPENROAD) eco/clock_arrivals.tcl)
+
+SKEW_STAGE ?= s2_skew
+layout-skew-report: $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv
+	python3 eco/skew_report.py $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_fast.tsv \
+	  doc/specification.rst
+
+$(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/s2_skew.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=s2_skew \
 	  $(OPENROAD) flow/extract_margin.tcl)
-	$(call timed,layout_1_setup,$(LAYOUT_RUN) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=l0_start ECO_TO=l1_setup \
+	$(call timed,layout_1_setup,$(LAYOUT_RUN) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=s2_skew ECO_TO=l1_setup \
 	  $(OPENROAD) eco/repair.tcl)
 
 $(LAYOUT_ECO)/l2_hold.odb: $(LAYOUT_ECO)/l1_setup.odb eco/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC)
@@ -157,4 +182,5 @@ layout-signoff: layout-views
 	$(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-views layout-image layout-own-checks layout-signoff
+.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-skew-report layout-views layout-image \
+        layout-own-checks layout-signoff
