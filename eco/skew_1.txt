@@ -2,11 +2,14 @@
 # skew_1.txt    First clk tree round on the release 1.3 routed database
 # ------------------------------------------------------------------------------
 #
-# Read from the register arrivals of the closing ECO's database at the slow
-# and fast corners (eco/clock_arrivals.tcl): registers from 2.283 to 2.864 ns
-# at slow and from 0.996 to 1.383 ns at fast, against the specification's
-# 0.45 and 0.17 ns. The flow's skew round had balanced the fast corner on
-# estimated wires; routed, the branches below lie outside a common window.
+# Read from the register arrivals of the flow's routed database (l0_start) at
+# the slow and fast corners (eco/clock_arrivals.tcl, eco/skew_report.py):
+# registers from 2.280 to 2.852 ns at slow and from 0.995 to 1.366 ns at
+# fast, against the specification's 0.45 and 0.17 ns. The flow's skew round
+# had balanced the fast corner on estimated wires; routed, the branches below
+# lie outside a common window. The figures quoted below each edit were read
+# on the closing ECO's database of the first 1.3 layout, whose tree is the
+# same and whose arrivals differ from l0_start's by 0.02 ns at most.
 # Edit syntax: eco/skew.tcl.
 
 # The channel registers of the delay-line stack (60 registers, and the delay_a
