@@ -112,6 +112,11 @@ layout-skew-report: $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv
 	python3 eco/skew_report.py $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_fast.tsv \
 	  doc/specification.rst
 
+# The report fails on a table with one leaf over the fast bound
+skew-report-fault:
+	$(call fault_check,skew_report_fault,python3 eco/skew_report.py tests/cases/checks_skew_late_leaf_slow.tsv \
+	  tests/cases/checks_skew_late_leaf_fast.tsv doc/specification.rst,^FAIL skew_report  fast: 3 registers)
+
 $(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/s2_skew.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
 	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=s2_skew \
 	  $(OPENROAD) flow/extract_margin.tcl)
@@ -182,5 +187,5 @@ layout-signoff: layout-views
 	$(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-skew-report layout-views layout-image \
+.PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-skew-report skew-report-fault layout-views layout-image \
         layout-own-checks layout-signoff

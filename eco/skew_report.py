@@ -74,10 +74,10 @@ def main():
         arrivals = [arrival for arrival, _ in registers.values()]
         earliest, latest = min(arrivals), max(arrivals)
         skew = latest - earliest
-        verdict = "within" if skew <= bounds[corner] else "OVER"
-        failures += verdict == "OVER"
-        print(f"{corner:5s} {len(arrivals):5d} registers  {earliest:.3f} to {latest:.3f} ns  "
-              f"spread {skew:.3f} ns  bound {bounds[corner]:.2f}  {verdict}")
+        verdict = "PASS" if skew <= bounds[corner] else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} skew_report  {corner}: {len(arrivals)} registers from {earliest:.3f} to "
+              f"{latest:.3f} ns, spread {skew:.3f} ns against {bounds[corner]:.2f}")
         windows[corner] = best_window(arrivals, bounds[corner])
 
     # Leaf groups outside the windows that hold the most registers
