@@ -92,16 +92,21 @@ $(LAYOUT_ECO)/l0_start.odb: $(LAYOUT_FLOW)/8_skew.odb
 # corners, on routed wires, ahead of the timing repair. Each round's edits
 # were read from the arrivals of the stage before it, which
 # layout-skew-report prints.
-$(LAYOUT_ECO)/s1_skew.odb: $(LAYOUT_ECO)/l0_start.odb $(LAYOUT_SRC)/patched eco/skew.tcl eco/skew_1.txt $(FLOW_COMMON) $(SDC)
+# The rounds run the copy's scripts and edit lists, whose dates change only
+# with their content.
+LAYOUT_SKEW_FILES := $(addprefix $(LAYOUT_SRC)/eco/,skew.tcl skew_1.txt skew_2.txt clock_arrivals.tcl)
+$(LAYOUT_SKEW_FILES): $(LAYOUT_SRC)/patched ;
+
+$(LAYOUT_ECO)/s1_skew.odb: $(LAYOUT_ECO)/l0_start.odb $(LAYOUT_SRC)/eco/skew.tcl $(LAYOUT_SRC)/eco/skew_1.txt $(FLOW_COMMON) $(SDC)
 	$(call timed,layout_s1_skew,$(LAYOUT_RUN) ECO_FROM=l0_start ECO_TO=s1_skew SKEW_EDITS=eco/skew_1.txt \
 	  $(OPENROAD) eco/skew.tcl)
 
-$(LAYOUT_ECO)/s2_skew.odb: $(LAYOUT_ECO)/s1_skew.odb eco/skew.tcl eco/skew_2.txt $(FLOW_COMMON) $(SDC)
+$(LAYOUT_ECO)/s2_skew.odb: $(LAYOUT_ECO)/s1_skew.odb $(LAYOUT_SRC)/eco/skew.tcl $(LAYOUT_SRC)/eco/skew_2.txt $(FLOW_COMMON) $(SDC)
 	$(call timed,layout_s2_skew,$(LAYOUT_RUN) ECO_FROM=s1_skew ECO_TO=s2_skew SKEW_EDITS=eco/skew_2.txt \
 	  $(OPENROAD) eco/skew.tcl)
 
 # Register arrivals of a stage at one corner, and the spread of both
-$(LAYOUT_ECO)/%_clock_slow.tsv $(LAYOUT_ECO)/%_clock_fast.tsv: $(LAYOUT_ECO)/%.odb eco/clock_arrivals.tcl
+$(LAYOUT_ECO)/%_clock_slow.tsv $(LAYOUT_ECO)/%_clock_fast.tsv: $(LAYOUT_ECO)/%.odb $(LAYOUT_SRC)/eco/clock_arrivals.tcl
 	$(call timed,layout_$*_clock_slow,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=slow CLOCK_STAGE=$* \
 	  $(OPENROAD) eco/clock_arrivals.tcl)
 	$(call timed,layout_$*_clock_fast,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=fast CLOCK_STAGE=$* \
