@@ -7,7 +7,11 @@
 # leaf up to the clock pad, each with the arrival at its output. The arrival
 # is taken as the project's clock-tree check takes it: extracted wires, no
 # OCV derates, the earlier of rise and fall after the source's rising edge.
-# One corner a session, as the check and sign-off load them.
+# One corner a session, as the check and sign-off load them. The bist mode
+# is read, since it clocks every register of the func mode and the BIST
+# collars as well; the clock-tree check judges both modes. The edit lists
+# of the first two rounds were read from func-mode tables, which lack the
+# collars, and the third round's from bist-mode tables.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -18,8 +22,8 @@ set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-set ::ocotillo_mode func
-read_sdc $project_root/constraints/ocotillo_func.sdc
+set ::ocotillo_mode bist
+read_sdc $project_root/constraints/ocotillo_bist.sdc
 unset_timing_derate
 
 # The timer reads extracted parasitics only back from a SPEF file

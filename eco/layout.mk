@@ -87,14 +87,14 @@ $(LAYOUT_ECO)/l0_start.odb: $(LAYOUT_FLOW)/8_skew.odb
 	cp $(LAYOUT_FLOW)/8_skew.odb $@
 	: > $(LAYOUT_ECO)/start_cells.txt
 
-# Two rounds of written clk tree edits (eco/skew_1.txt, eco/skew_2.txt) bring
+# Three rounds of written clk tree edits (eco/skew_1.txt to skew_3.txt) bring
 # the register arrivals within the specification's skew bounds at both
 # corners, on routed wires, ahead of the timing repair. Each round's edits
 # were read from the arrivals of the stage before it, which
 # layout-skew-report prints.
 # The rounds run the copy's scripts and edit lists, whose dates change only
 # with their content.
-LAYOUT_SKEW_FILES := $(addprefix $(LAYOUT_SRC)/eco/,skew.tcl skew_1.txt skew_2.txt clock_arrivals.tcl)
+LAYOUT_SKEW_FILES := $(addprefix $(LAYOUT_SRC)/eco/,skew.tcl skew_1.txt skew_2.txt skew_3.txt clock_arrivals.tcl)
 $(LAYOUT_SKEW_FILES): $(LAYOUT_SRC)/patched ;
 
 $(LAYOUT_ECO)/s1_skew.odb: $(LAYOUT_ECO)/l0_start.odb $(LAYOUT_SRC)/eco/skew.tcl $(LAYOUT_SRC)/eco/skew_1.txt $(FLOW_COMMON) $(SDC)
@@ -105,6 +105,10 @@ $(LAYOUT_ECO)/s2_skew.odb: $(LAYOUT_ECO)/s1_skew.odb $(LAYOUT_SRC)/eco/skew.tcl 
 	$(call timed,layout_s2_skew,$(LAYOUT_RUN) ECO_FROM=s1_skew ECO_TO=s2_skew SKEW_EDITS=eco/skew_2.txt \
 	  $(OPENROAD) eco/skew.tcl)
 
+$(LAYOUT_ECO)/s3_skew.odb: $(LAYOUT_ECO)/s2_skew.odb $(LAYOUT_SRC)/eco/skew.tcl $(LAYOUT_SRC)/eco/skew_3.txt $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_s3_skew,$(LAYOUT_RUN) ECO_FROM=s2_skew ECO_TO=s3_skew SKEW_EDITS=eco/skew_3.txt \
+	  $(OPENROAD) eco/skew.tcl)
+
 # Register arrivals of a stage at one corner, and the spread of both
 $(LAYOUT_ECO)/%_clock_slow.tsv $(LAYOUT_ECO)/%_clock_fast.tsv: $(LAYOUT_ECO)/%.odb $(LAYOUT_SRC)/eco/clock_arrivals.tcl
 	$(call timed,layout_$*_clock_slow,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=slow CLOCK_STAGE=$* \
@@ -112,7 +116,7 @@ $(LAYOUT_ECO)/%_clock_slow.tsv $(LAYOUT_ECO)/%_clock_fast.tsv: $(LAYOUT_ECO)/%.o
 	$(call timed,layout_$*_clock_fast,$(LAYOUT_RUN) FLOW_THREADS=1 FLOW_CORNER=fast CLOCK_STAGE=$* \
 	  $(OPENROAD) eco/clock_arrivals.tcl)
 
-SKEW_STAGE ?= s2_skew
+SKEW_STAGE ?= s3_skew
 layout-skew-report: $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv
 	python3 eco/skew_report.py $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_slow.tsv $(LAYOUT_ECO)/$(SKEW_STAGE)_clock_fast.tsv \
 	  doc/specification.rst
@@ -122,10 +126,10 @@ skew-report-fault:
 	$(call fault_check,skew_report_fault,python3 eco/skew_report.py tests/cases/checks_skew_late_leaf_slow.tsv \
 	  tests/cases/checks_skew_late_leaf_fast.tsv doc/specification.rst,^FAIL skew_report  fast: 3 registers)
 
-$(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/s2_skew.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
-	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=s2_skew \
+$(LAYOUT_ECO)/l1_setup.odb: $(LAYOUT_ECO)/s3_skew.odb eco/repair.tcl flow/extract_margin.tcl $(FLOW_COMMON) $(SDC)
+	$(call timed,layout_1_extract,$(LAYOUT_RUN) FLOW_CORNER=slow EXTRACT_STAGE=s3_skew \
 	  $(OPENROAD) flow/extract_margin.tcl)
-	$(call timed,layout_1_setup,$(LAYOUT_RUN) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=s2_skew ECO_TO=l1_setup \
+	$(call timed,layout_1_setup,$(LAYOUT_RUN) FLOW_CORNER=slow ECO_CHECK=setup ECO_FROM=s3_skew ECO_TO=l1_setup \
 	  $(OPENROAD) eco/repair.tcl)
 
 $(LAYOUT_ECO)/l2_hold.odb: $(LAYOUT_ECO)/l1_setup.odb eco/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC)
