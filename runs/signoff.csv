@@ -21,19 +21,19 @@ ocotillo_1v3,bench_lost_events,0
 ocotillo_1v3,bench_run_boundary_misses,0
 ocotillo_1v3,bench_sample_cycles,112
 ocotillo_1v3,bench_tilt_db,20
-ocotillo_1v3,cell_area_um2,923582
+ocotillo_1v3,cell_area_um2,922142
 ocotillo_1v3,core_area_um2,2.59861e+06
 ocotillo_1v3,die_area_um2,5.44756e+06
 ocotillo_1v3,excepted_endpoints,176
 ocotillo_1v3,exceptions,15
-ocotillo_1v3,hold_slack_ns,0.051594
+ocotillo_1v3,hold_slack_ns,0.051832
 ocotillo_1v3,max_delays_ns,7.44048
 ocotillo_1v3,period_ns,7.44048
-ocotillo_1v3,power_mw,39.6319
+ocotillo_1v3,power_mw,39.5573
 ocotillo_1v3,setup_slack_ns,0
 ocotillo_1v3,synth_cells,41186
 ocotillo_1v3,timed_endpoints,54329
-ocotillo_1v3,wire_length_um,2.57022e+06
+ocotillo_1v3,wire_length_um,2.56831e+06
 ocotillo_eco,bench_bist_cycles,2584
 ocotillo_eco,bench_link_load_pct,23.3
 ocotillo_eco,bench_sample_cycles,112
