@@ -439,13 +439,13 @@ release was built as the 1.0 rebuild followed by ``make eco-signoff`` on its
 database, not as one ``make signoff`` from an empty build folder.
 
 Release 1.3 passed every sign-off check of its own configuration (Release 1.3
-Layout, section 5), with a fast-corner hold margin of 0.052 ns, and BIST on its
-netlist, but it is not signed off: its clk register-tree skew is 0.581 ns at
-the slow corner against 0.45 ns and 0.387 ns at the fast corner against
-0.17 ns. Sign-off times every path with the propagated clocks, and hold is
-met there with delay cells on the register-to-register paths that the skew
-exposes, so the skew bound of the specification is a design margin that this
-layout does not keep, not a timing failure that sign-off sees.
+Layout, section 6), with a fast-corner hold margin of 0.052 ns, every check
+of the project's own, BIST on its netlist and the views' read-back, all on
+the database of one ``make signoff`` run. Its clk register-tree skew is
+0.302 ns at the slow corner against 0.45 ns and 0.133 ns at the fast corner
+against 0.17 ns, in the func and bist modes. The 1.0 flow alone left 0.572 ns
+at slow on this layout; three clock-tree rounds of written edits on the
+routed database brought it within the bounds (Release 1.3 Layout, section 4).
 
 8.2 CENELEC-A guard
 -------------------

@@ -125,7 +125,12 @@ this. The late gates and repeaters move one or two levels up the tree, and
 every branch that arrives early at the fast corner then gets a small buffer
 (``sg13g2_buf_1``) ahead of it, as long as the slow corner stays within
 0.40 ns. Macros keep their clock, so a leaf that clocks a macro delays only its
-registers.
+registers. That round judges the slow corner from the fast one, so release 1.3
+follows it with written rounds on its routed database, judged on extracted
+arrivals at both corners in the func and bist modes: delay buffers leave the
+branches that their routed wires made late at both corners, the driver of the
+delay-line channels moves into the channel it serves, and the branches that
+then come early take delay buffers again.
 
 The clock-tree check reads the bounds from the table below.
 

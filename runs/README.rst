@@ -30,6 +30,7 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.3 layout, flow database      c56cdec  GDS, signoff --only  -0.021      -0.021      -0.080      0         0/-    -               -
 1.3 layout, closing ECO        c1c4def  GDS, signoff         0.000       0.000       0.052       0         0/0    923,582         53.8%
 1.3 layout, release bars       9be719e  signoff --release    0.000       0.000       0.052       0         0/0    923,582         53.8%
+1.3 clock-tree rounds, record  d7a4cd6  GDS, signoff         0.000       0.000       0.052       0         0/0    922,142         53.7%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -63,10 +64,12 @@ The records below give the cause and the fix for each.
   attempts. ``metal.png`` is its layout with the spare cells marked.
 - ``layout.rst``: the release 1.3 layout of the patched sources by the 1.0
   flow, the bench on the 1.2 RTL, the first sign-off's setup and hold misses,
-  the closing ECO, sign-off with its record, and the clock-tree skew that
-  keeps the release from being signed off. ``layout.png`` is its layout.
-- ``signoff.csv``: the main figures of the release pass (``ocotillo``) and of
-  the release 1.1 run (``ocotillo_eco``), written by ``signoff run --record``.
+  the clock-tree skew of the first 1.3 layout and the three clock-tree rounds
+  that closed it, the closing ECO, sign-off with its record and release bars,
+  and the own checks, BIST and views. ``layout.png`` is its layout.
+- ``signoff.csv``: the main figures of the release pass (``ocotillo``), of
+  the release 1.1 run (``ocotillo_eco``) and of the release 1.3 record run
+  (``ocotillo_1v3``), written by ``signoff run --record``.
 - ``routed.png``: the release pass's layout. ``congestion.png``: the
   congestion map of the closure pass's global route, which the release pass
   kept.

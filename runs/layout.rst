@@ -11,9 +11,10 @@ floorplan. The run is ``make layout-views`` in a clean clone of commit c56cdec
 with an empty build folder and the lock beside it, started at 13:47 UTC on
 2026-12-27, at twelve threads. The copy in ``build/layout/src`` holds the 1.0
 sources with ``eco/guard.patch``, ``eco/events.patch`` and ``eco/run.patch``
-applied, and the 1.0 flow ran in it unchanged. The closing ECO of section 4
-and sign-off ran in the same clone after it was brought to later commits,
-which change no input of the flow's stages (section 7).
+applied, and the 1.0 flow ran in it unchanged. The clock-tree rounds of
+section 4, the closing ECO of section 5 and sign-off ran in the same clone
+after it was brought to later commits, which change no input of the flow's
+stages (section 8).
 
 The table gives each stage from the copy's ``build/logs/times.txt``.
 
@@ -81,92 +82,11 @@ miss, which sign-off reads at every corner (-0.042 ns even at slow). The
 setup miss is the band buffer's frame count, the worst endpoint of every
 routed stage of this run.
 
-4. Closing ECO
-==============
+4. Clock-tree rounds
+====================
 
-``make layout-eco`` takes the fourth round's database and runs the release 1.1
-ECO repair on it with an empty list of held cells, so that every net is free:
-setup and slew at slow on the heavier wires of the third round, then hold at
-fast on nominal wires, each routing only the nets that it changed.
-
-=======================  ==========  =================================================
-Stage                    Time        Result
-=======================  ==========  =================================================
-setup at slow            1,153 s     worst -0.540 ns on the heavier wires, 0 ns after:
-                                     28 slew, 17 capacitance and 4 fanout pins, 7
-                                     buffers, 27 gates sized, 34 cells new or changed,
-                                     95 nets routed again, 2 antenna diodes
-hold at fast             577 s       worst -0.090 ns, +0.050 ns after: 103 hold
-                                     buffers on 105 endpoints, 206 nets routed again
-final and GDS            161 s       own fill and the kit's TopMetal fill
-=======================  ==========  =================================================
-
-Each detailed route ended with 0 violations and no antenna left.
-
-5. Sign-off
-===========
-
-``make signoff`` in the clone at c1c4def found every layout stage current and
-ran ``signoff run --record`` on the closing ECO's database. It ended with
-the lines below after 49 minutes.
-
-.. code-block:: text
-
-   PASS  slack        57 of 57 items passed, 160 s
-   PASS  rtl          7 of 7 items passed, 2635 s
-   PASS  drc          3 of 3 items passed, 2824 s
-   PASS  mutants      2 of 2 items passed, 2843 s
-   PASS  gatesim      24 of 24 items passed, 2958 s
-   PASS  goals        9 of 9 items passed, 0 s
-   N/A   record       19 figures were written to runs/signoff.csv, not compared
-   figures: bench_sample_cycles=112 bench_link_load_pct=23.3 bench_bist_cycles=2584
-   bench_run_boundary_misses=0 bench_lost_events=0 bench_tilt_db=20 synth_cells=41186
-   die_area_um2=5.4476e+06 core_area_um2=2.5986e+06 cell_area_um2=9.2358e+05
-   wire_length_um=2.5702e+06 power_mw=39.632 period_ns=7.4405 setup_slack_ns=0
-   hold_slack_ns=0.051594 timed_endpoints=54329 exceptions=15 excepted_endpoints=176
-   max_delays_ns=7.4405
-   SIGNOFF PASS ocotillo_1v3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-The table compares the figures with release 1.0 (Release 1.0 Pass).
-
-=====================  ============  ============
-Figure                 Release 1.0   Release 1.3
-=====================  ============  ============
-synthesized cells      40,853        41,186
-cell area (um2)        916,983       923,582
-wire length (um)       2,542,000     2,570,220
-setup slack (ns)       0             0
-hold slack (ns)        0.034         0.052
-power (mW, estimate)   39.2          39.6
-IR drop on VDD         0.26%         0.28%
-utilization            53.51%        53.76%
-=====================  ============  ============
-
-The RTL comparison proved 6,398 of 6,493 registers against the patched RTL
-and left 95 compare points of ``u_fft16.partial_high`` to 20,000 random
-cycles, with no register listed as recoded.
-
-With the record committed (9be719e), ``signoff run --release`` on the same
-database ended after 44 minutes with the lines below.
-
-.. code-block:: text
-
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS ocotillo_1v3: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-6. Own checks, BIST and views
-=============================
-
-BIST on the final netlist passed: the clean run and one run per macro with a
-stuck bit (2,581 cycles, each fault in its own fail bit), and clean runs with
-SDF at slow and fast. The reset, scan, utilization (53.76%),
-electromigration and TopMetal2 checks passed, and ``check-floorplan`` in the
-copy passed on its placement (pads, macros, keep-out, layers, scan flops). The views were written from this database and each read back by its consuming tool (GDS, LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs). ``make signoff`` ended after 64 minutes with one step failed, the own checks, for the reason below.
-
-The clock-tree check first failed in the record run for want of its bounds,
-because the copy did not hold the specification. With the copy fixed
-(commit ade8812), ``make layout-own-checks`` at 683b8ce read the bounds and
-failed on the skew itself:
+The closing ECO of the first 1.3 layout left every sign-off check passing,
+but the project's clock-tree check failed on its database:
 
 .. code-block:: text
 
@@ -174,30 +94,175 @@ failed on the skew itself:
    slow   func   clk       registers   6086     2.283     2.864    0.581  FAIL
    fast   func   clk       registers   6086     0.996     1.383    0.387  FAIL
 
-The flow's own database before the closing ECO reads 0.572 ns at slow, so
-the ECO did not cause it. The skew round balanced the tree at the fast corner
-with 407 delay buffers and estimated the slow spread at 0.399 ns (2.245 to
-2.644 ns), but after routing the latest registers are the correlator's sum
-ring behind its gate copies, at 2.86 ns, while the earliest,
-``u_preamble_correlator.factor_other`` and ``u_fft16`` terms, lie at 2.28 to
-2.37 ns. The capturing sum-ring branch carries four of the round's
-``sg13g2_buf_1`` delay buffers, which also made the hold misses of section 3,
-and the ``u_fft16`` bin gate six, so the round stacked buffers whose slow
-delay it underestimated. The release is
-therefore not signed off, and ``signoff/pending`` holds the row
-``clock_tree_1v3``. A skew round on the closing ECO's database, with the
-slow arrivals taken after its own routing, has not been tried.
+The flow's own database already read 0.572 ns at slow, so the ECO did not
+cause it. ``eco/clock_arrivals.tcl`` writes each clk register's arrival with
+the tree cells above it, one corner a session, and ``eco/skew_report.py``
+lists the leaf groups outside a window of the specification's bounds. Read
+on the flow's database (``l0_start``), they showed three causes:
 
-7. Notes
+- The fourth round had balanced the tree at the fast corner on estimated
+  wires and stacked ``sg13g2_buf_1`` delay buffers ahead of gates whose
+  routed wires then made them late: six ahead of the FFT bin gate, three plus
+  one ahead of a copy of the correlator's sums gate, three ahead of the quad
+  gate copies, and one on seven of the eight leaves of that sums gate copy.
+  Their delay is 0.04 to 0.07 ns each at fast and 0.10 to 0.16 ns at slow,
+  which the fourth round's slow estimate (the fast change times 2.4) did not
+  follow.
+- The read registers in the channels of the delay-line stack (60 registers,
+  and the ``delay_a`` and ``delay_b`` SRAM clocks) arrived last, 1.29 to
+  1.38 ns at fast. Their branch climbs from ``clkbuf_2_0_2_clk_regs``, which
+  stands in the channel between ``delay_b`` and ``delay_c``, over ``delay_c``
+  to two more buffers, and its driver ``clkbuf_4_0_0_clk_regs`` then reaches
+  back round the macros to both channels on 0.27 pF of wire, 0.55 ns of slew
+  at slow.
+- One leaf of the correlator's operand gate reached a register at 0.996 ns,
+  the earliest, without the delay buffer that its three sibling leaves carry.
+
+``make layout-eco`` runs three rounds of written edits on the routed database
+ahead of the timing repair, each in ``eco/skew.tcl``: it removes, moves,
+reparents or inserts tree cells as its list says, legalizes only those,
+routes only the nets whose pins changed or whose cells moved, and repairs
+antennas. Each list gives the arrivals that it was read from.
+
+==========  ========================================  ==========  ====================================
+Round       Edits                                     Time        Registers after (func, then bist)
+==========  ========================================  ==========  ====================================
+1           channel driver into the channel, fed      474 s       slow 2.006 to 2.678 ns, fast 0.919 to
+            from ``clkbuf_2_0_2``; 16 delay buffers               1.192 ns: the channel branch now
+            out; one delay buffer ahead of the                    first, by more than its excess
+            operand leaf; 12 nets routed
+2           four delay buffers on the channel         880 s       slow 2.374 to 2.677 ns (0.303), fast
+            branch, one on the early FFT quad leaf;               1.054 to 1.187 ns (0.133); in bist
+            two more delay buffers out; 10 nets                   mode 2.374 to 2.801 and 1.054 to
+                                                                  1.302 ns: the 51 collar registers of
+                                                                  the band-buffer SRAMs late
+3           seven delay buffers ahead of the three    485 s       bist: slow 2.370 to 2.678 ns (0.308),
+            band-buffer collar gates out; 3 nets                  fast 1.054 to 1.186 ns (0.132)
+==========  ========================================  ==========  ====================================
+
+The first two lists were read from func-mode tables, which leave the BIST
+collars out, so the third round came after the clock-tree check found the
+collars over the fast bound in the bist mode. The first round's move
+overshot: the channel branch gained 0.36 ns at fast and 0.53 ns at slow
+against an excess of about 0.19 ns, since the shorter wire also took away
+most of the slew. Every round's detailed route ended with 0 violations and
+no antenna left.
+
+5. Closing ECO
+==============
+
+The closing ECO then takes the third round's database and runs the release
+1.1 ECO repair on it with an empty list of held cells, so that every net is
+free: setup and slew at slow on the heavier wires of the flow's third round,
+then hold at fast on nominal wires, each routing only the nets that it
+changed.
+
+=======================  ==========  =================================================
+Stage                    Time        Result
+=======================  ==========  =================================================
+setup at slow            977 s       worst -0.327 ns on the heavier wires, 0 ns after:
+                                     27 slew, 17 capacitance and 4 fanout pins, 7
+                                     buffers, 15 gates sized, 22 cells new or
+                                     changed, 58 nets routed again, 1 antenna diode
+hold at fast             596 s       worst +0.018 ns against the flow's 0.05 ns
+                                     margin, +0.050 ns after: 26 hold buffers on 26
+                                     endpoints, 52 nets routed again
+final and GDS            149 s       own fill and the kit's TopMetal fill
+=======================  ==========  =================================================
+
+Each detailed route ended with 0 violations and no antenna left. On the first
+1.3 layout the same ECO had needed 103 hold buffers, most of them for the
+sum-ring paths between gate copies that the fourth round had set 0.34 ns
+apart.
+
+6. Sign-off
+===========
+
+``make signoff`` in the clone at d7a4cd6 found the flow's stages and the
+three clock-tree rounds current, ran the closing ECO and the final stages,
+and then ``signoff run --record`` on the final database. Sign-off ended with
+the lines below after 59 minutes, and the whole ``make signoff`` after 93.
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 357 s
+   PASS  drc          3 of 3 items passed, 2755 s
+   PASS  rtl          7 of 7 items passed, 3074 s
+   PASS  mutants      2 of 2 items passed, 3287 s
+   PASS  gatesim      24 of 24 items passed, 3538 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_sample_cycles=112 bench_link_load_pct=23.3 bench_bist_cycles=2584
+   bench_run_boundary_misses=0 bench_lost_events=0 bench_tilt_db=20 synth_cells=41186
+   die_area_um2=5.4476e+06 core_area_um2=2.5986e+06 cell_area_um2=9.2214e+05
+   wire_length_um=2.5683e+06 power_mw=39.557 period_ns=7.4405 setup_slack_ns=0
+   hold_slack_ns=0.051832 timed_endpoints=54329 exceptions=15 excepted_endpoints=176
+   max_delays_ns=7.4405
+   SIGNOFF PASS ocotillo_1v3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table compares the figures with release 1.0 (Release 1.0 Pass) and with
+the first 1.3 layout, whose record run at c1c4def also gave SIGNOFF PASS
+with 29 checks but failed the clock-tree check (section 4).
+
+=====================  ============  ================  ============
+Figure                 Release 1.0   First 1.3 layout  Release 1.3
+=====================  ============  ================  ============
+synthesized cells      40,853        41,186            41,186
+cell area (um2)        916,983       923,582           922,142
+wire length (um)       2,542,000     2,570,220         2,568,310
+setup slack (ns)       0             0                 0
+hold slack (ns)        0.034         0.052             0.052
+power (mW, estimate)   39.2          39.6              39.6
+IR drop on VDD         0.26%         0.28%             0.28%
+utilization            53.51%        53.76%            53.71%
+clk skew, slow (ns)    0.393         0.581             0.302
+clk skew, fast (ns)    0.138         0.387             0.133
+=====================  ============  ================  ============
+
+The RTL comparison left 95 of 20,966 compare points, bits of
+``u_fft16.partial_high`` among them, to 20,000 random cycles, with no
+register listed as recoded.
+
+7. Own checks, BIST and views
+=============================
+
+The same ``make signoff`` ran the project's own checks, BIST on the final
+netlist and the views' read-back, and ended with "Release 1.3 sign-off: 0
+steps failed". The clock-tree check gave:
+
+.. code-block:: text
+
+   corner mode   clock     sinks      count    min_ns    max_ns  skew_ns  verdict
+   slow   func   clk       registers   6086     2.376     2.678    0.302  pass
+   fast   func   clk       registers   6086     1.054     1.187    0.133  pass
+   slow   bist   clk       registers   6268     2.376     2.678    0.302  pass
+   fast   bist   clk       registers   6268     1.054     1.187    0.133  pass
+
+The reset check (0 of 13 control outputs unknown on both netlists), the
+scan check (6,481 flops in four chains 0.06% apart, each shifting a random
+pattern intact), utilization (53.71%), electromigration and TopMetal2
+spacing (943 pairs, none under 5.0 um) passed. BIST on the final netlist
+passed: the clean run and one run per macro with a stuck bit, each fault in
+its own fail bit, and clean runs with SDF at slow and fast. The views were
+written from this database and each read back by its consuming tool (GDS,
+LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs).
+``check-floorplan`` in the copy passed on its placement in the first 1.3
+layout; the placement stages have not run again since.
+
+8. Notes
 ========
 
 - The clone was brought from c56cdec to later commits between the flow and
-  the closing ECO, and again before sign-off. They add the bench cases, the
-  closing ECO, the sign-off configuration and documents, and none changes
-  the RTL, the flow scripts, the constraints or the design file. The copy's
-  make found its flow current each time, and the copy took only the changed
-  bench file.
-- The flow ran at twelve threads, so its result is repeatable at that count
-  only (``LAYOUT_THREADS``). One ``make signoff`` from an empty build folder
-  at the final commit has not been run.
+  the closing ECO, before the clock-tree rounds, and again before each
+  sign-off. They add the bench cases, the closing ECO, the clock-tree rounds,
+  the sign-off configuration and documents, and none changes the RTL, the
+  flow scripts, the constraints or the design file. The copy's make found
+  its flow current each time.
+- The flow and the ECO stages ran at twelve threads, so their results are
+  repeatable at that count only (``LAYOUT_THREADS``). The rounds' edit lists
+  name cells of this run's clock tree, so a flow that builds another tree
+  stops at the first name it lacks. One ``make signoff`` from an empty build
+  folder at the final commit has not been run.
+- The edit lists were written from the arrival tables, not searched by a
+  program, and the first round's move overshot (section 4).
 - The layout has no spare cells.

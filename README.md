@@ -16,15 +16,13 @@ one correction: a `CONTROL` write whose register-bus pulse falls in the last
 cycle of a frame now acts at the next frame cycle 0, where releases 1.0 to 1.2
 acted a frame late (interface specification, section 10). It is a new layout
 of the patched sources by the 1.0 flow in the same die, pad ring and
-floorplan, with a closing ECO on the routed database. `make signoff` builds it
-from a clean checkout and signs it off on `signoff/ocotillo_1v3.toml`.
-**Release 1.3 is not signed off.** Its record run (`make signoff` in a clean
-clone of commit c1c4def) gave **SIGNOFF PASS ocotillo_1v3: 29 passed**, and
-`signoff run --release` on the same database with that record committed gave
-**SIGNOFF PASS ocotillo_1v3: 30 passed** under the release bars, with the
-record check 21 of 21. Every check of the project's own passed but one: the
-clk register-tree skew is 0.581 ns at slow and 0.387 ns at fast, over the
-specification's bounds of 0.45 and 0.17 ns (`signoff/pending`, row `clock_tree_1v3`).
+floorplan, with three clock-tree rounds and a closing ECO on the routed
+database. `make signoff` builds it from a clean checkout and signs it off on
+`signoff/ocotillo_1v3.toml`. Its record run (`make signoff` in a clean clone
+of commit d7a4cd6) gave **SIGNOFF PASS ocotillo_1v3: 29 passed**, and every
+check of the project's own, BIST on the final netlist and the views'
+read-back passed on the same database (clk register-tree skew 0.302 ns at
+slow and 0.133 ns at fast, against 0.45 and 0.17 ns).
 
 Releases 1.0 to 1.2 stay buildable from the same sources, since the 1.0 RTL
 and scripts are unchanged and every later change is a patch in `eco/`. Release
@@ -44,7 +42,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 
 The table gives each target of the specification against release 1.3, whose
 figures come from its record run (`runs/layout.rst`): `make signoff` in a
-clean clone of commit c1c4def, with `signoff run --record`
+clean clone of commit d7a4cd6, with `signoff run --record`
 (`runs/signoff.csv`, level `ocotillo_1v3`), the project's own checks, BIST on
 the final netlist and the views' read-back on the same database. The release
 1.0 column is its release pass (`runs/release.rst`).
@@ -57,7 +55,7 @@ the final netlist and the views' read-back on the same database. The release
 | Link load | 20 to 30% | 23.3% (bench `test=workload`) | 23.3% |
 | Memory BIST | March C- on all ten macros in under 3,000 cycles | 2,584 cycles on the RTL; on the final netlist 2,581 cycles, each macro's stuck bit in its own fail bit, clean runs with SDF at slow and fast (estimate on the project's SRAM models) | 2,584 cycles on the RTL, 2,581 on the netlist; stuck bits and SDF runs pass |
 | Size | 40,809 logic cells at RTL freeze (specification section 10.8) | 41,142 logic cells (41,186 as sign-off counts them), 333 more than 1.0 for the tilt guard, the event changes and the RUN correction | 40,809 logic cells |
-| Utilization | 52 to 54% of the whole core | 53.76% on the routed layout | 53.51% |
+| Utilization | 52 to 54% of the whole core | 53.71% on the routed layout | 53.51% |
 | Die | 2,334 um square, fixed at RTL freeze | 5,447,556 um2 | 5,447,556 um2 |
 | Keep-out | 250 x 250 um northeast, empty | no cell, wire or strap in it at placement (`check-floorplan` in the copy), and the fill leaves it out | empty on every layer |
 | Scan | four chains within 2% | 6,481 flops in four chains 0.06% apart, each shifts a random pattern intact | 1,619, 1,619, 1,619 and 1,618 flops, each shifts intact |
@@ -66,7 +64,7 @@ the final netlist and the views' read-back on the same database. The release
 | Electromigration | within the LEF limits | every layer within its DC limit | every layer within its DC limit |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 943 pairs, none closer than 5.0 um | 943 pairs, none closer than 5.0 um |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over at any corner | none over at any corner |
-| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | **0.581 ns at slow, 0.387 ns at fast (missed)** | 0.393 ns at slow, 0.138 ns at fast |
+| clk register skew | 0.45 ns at slow, 0.17 ns at fast (specification section 2.4) | 0.302 ns at slow, 0.133 ns at fast, in func and bist | 0.393 ns at slow, 0.138 ns at fast |
 | Antenna | technology LEF rules | clean | clean |
 | DRC | no marker | clean, density included | clean, density included |
 | LVS | clean | clean | clean |
@@ -79,11 +77,11 @@ Verification on the release 1.3 sources and netlists is summarized below.
 
 | Check | Result |
 |---|---|
-| bench, twelve runs | all pass, 54 s of simulation in the record run |
+| bench, twelve runs | all pass, 62 s of simulation in the record run |
 | coverage | lines 99.3% and branches 99.1% |
 | mutants | 28 of 30 caught over all modules, 20 of 20 in control logic; the two survivors proven unobservable (below) |
 | gate-level bench (`signoff` gatesim) | all 12 runs pass on the synthesized and the final netlist, from three random starts and from all ones (24 items) |
-| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 6,398 of 6,493 registers proved, 95 compare points (bits of `u_fft16.partial_high` among them) on 20,000 random cycles, no listing needed; final netlist proved equal to the synthesized one |
+| equivalence, RTL against the routed netlist | pass with `scan_en` at 0; 95 of 20,966 compare points (bits of `u_fft16.partial_high` among them) on 20,000 random cycles, no listing needed; final netlist proved equal to the synthesized one |
 | four-state reset simulation | no control output unknown after a 160 ns reset (0 of 13), on the synthesized and the final netlist |
 | BIST on the routed netlist | clean run and one run per macro with a stuck bit pass, and clean runs with SDF at slow and fast |
 
@@ -139,10 +137,18 @@ The change is laid out anew rather than as an ECO: the 1.2 metal-only change
 had already missed setup for want of repair, and the new layout carries all
 three patches with the 1.0 flow's repair and closure rounds. `make
 layout-source` writes the patched copy of the project to `build/layout/src`,
-where the 1.0 flow runs unchanged at twelve threads. The flow's database
-missed setup by 0.021 ns and hold by 0.080 ns at sign-off, so a closing ECO
-(`make layout-eco`) runs the release 1.1 repair over every net: setup at slow
-on heavier wires, then hold at fast. `runs/layout.rst` records the run.
+where the 1.0 flow runs unchanged at twelve threads. On its routed database
+the clk register-tree skew was 0.572 ns at slow, over the specification's
+0.45 ns, because the flow's skew round had balanced the fast corner on
+estimated wires. `make layout-eco` therefore runs three rounds of written
+clock-tree edits there (`eco/skew.tcl` with `eco/skew_1.txt` to
+`eco/skew_3.txt`, read from the arrival tables of `eco/clock_arrivals.tcl`
+and `make layout-skew-report`): they take out 25 of the round's delay
+buffers, move the driver of the delay-line channels into the channel and
+feed it two levels higher, and add six delay buffers on branches that came
+early. A closing ECO then runs the release 1.1 repair over every net:
+setup at slow on heavier wires, then hold at fast. `runs/layout.rst` records
+the run.
 
 ## Release 1.1
 
@@ -251,26 +257,24 @@ simulation rather than a proof, and the power and BIST figures, which rest on
 models of the SRAMs. The integration notes list these limits.
 
 Release 1.3: the patch, its bench cases, coverage, mutants and the proof of
-the new survivor, the layout by the 1.0 flow, the closing ECO, sign-off with
-its record (SIGNOFF PASS, 29 checks) and its release bars (SIGNOFF PASS, 30
-checks), BIST on the final netlist and the
-project's checks but one are done. Open or left as noted:
+the new survivor, the layout by the 1.0 flow, the three clock-tree rounds,
+the closing ECO, sign-off with its record (SIGNOFF PASS, 29 checks) and its
+release bars, BIST on the final netlist, the views and every
+check of the project's own are done. Open or left as noted:
 
-- The clk register-tree skew misses the specification's bounds (0.581 ns at
-  slow against 0.45, 0.387 ns at fast against 0.17), so the release is not
-  signed off. The 1.0 skew round reached 0.393 and 0.138 ns on the 1.0
-  layout, but on this one its delay buffers left the correlator's sum-ring
-  registers 0.2 ns later at slow than it estimated, and sign-off then read
-  hold misses between the sum-ring gate copies, which the closing ECO mended
-  with delay cells. A skew round on the closing ECO's database has not been
-  tried.
+- The clock-tree rounds are written edit lists that name this run's tree
+  cells; they were read from the arrival tables, not found by a program, and
+  a flow that built another tree would stop at the first name it lacks. The
+  first two lists were read in the func mode, which leaves the BIST collars
+  out, and the third round was added once the clock-tree check found the
+  collars over the fast bound in the bist mode.
 - The layout has no spare cells, which release 1.1 placed for later metal-only
   changes; `eco/spares.tcl` has not been run on it.
 - The flow ran at twelve threads, and the run's later stages in the same
   clone after it was brought to later commits, which change no input of the
-  flow (`runs/layout.rst` section 7). One `make signoff` from an empty build
+  flow (`runs/layout.rst` section 8). One `make signoff` from an empty build
   folder at the final commit has not been run.
-- The bench's twelve runs took 54 s of RTL simulation in the record run, over
+- The bench's twelve runs took 62 s of RTL simulation in the record run, over
   the 40 s that sign-off advises.
 
 Release 1.1: the patch, model, cases, bench, coverage, mutants, the netlist
@@ -321,7 +325,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants on the 1.0 sources and on the delivered 1.3 sources, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, the 1.1 splice checks, and the mutant proofs of both |
+| `make test` | the checks run on every landing: case files, signoff's lock, design, bench, coverage and mutants on the 1.0 sources and on the delivered 1.3 sources, the flow through placement, the early sign-off, the floorplan, reset and TopMetal2 checks, the 1.1 splice checks, the skew report's bad input, and the mutant proofs of both |
 | `make synth` | flat synthesis to `build/synth/ocotillo.v` with the cell count |
 | `make place` | floorplan, power grid, scan flops and placement to `build/flow/4_place.odb` |
 | `make gds` | scan stitching, clock trees, repair, routing, the four routed-database ECO rounds, final database and GDS with seal ring and fill |
@@ -339,7 +343,8 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make metal-bench` | signoff's lock, design and bench on the release 1.2 sources |
 | `make layout-source` | release 1.3 sources: a copy of the project with `eco/guard.patch`, `eco/events.patch` and `eco/run.patch` applied, in `build/layout/src` |
 | `make layout-function` | signoff's lock, design, bench, coverage and mutants on the release 1.3 sources (in `make test`); `make layout-formal` proves its surviving control mutant (in `make test`) |
-| `make layout-eco` | release 1.3: the 1.0 flow in the copy at twelve threads to its fourth ECO round, then the closing ECO (setup at slow, hold at fast) and the final database and GDS in `build/layout/eco` |
+| `make layout-eco` | release 1.3: the 1.0 flow in the copy at twelve threads to its fourth ECO round, then three clock-tree rounds (`eco/skew_1.txt` to `eco/skew_3.txt`), the closing ECO (setup at slow, hold at fast) and the final database and GDS in `build/layout/eco` |
+| `make layout-skew-report` | clk register arrivals of a layout stage (`SKEW_STAGE`, default `s3_skew`) at slow and fast in the bist mode, their spread against the specification's bounds and the leaf groups outside them; `make skew-report-fault` (in `make test`) sees the report fail on a bad table |
 | `make layout-signoff` | release 1.3: views, `signoff run --record` on `signoff/ocotillo_1v3.toml`, the project's own checks, BIST on the final netlist and the views read back; `LAYOUT_RELEASE=1` applies the release bars |
 | `make signoff` | the delivered release 1.3 from a clean checkout: `layout-signoff`; `RELEASE=1` applies the release bars against its committed record |
 | `make cases` | regenerates `tests/cases/` from the reference model |
