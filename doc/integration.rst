@@ -446,6 +446,7 @@ the database of one ``make signoff`` run. Its clk register-tree skew is
 against 0.17 ns, in the func and bist modes. The 1.0 flow alone left 0.572 ns
 at slow on this layout; three clock-tree rounds of written edits on the
 routed database brought it within the bounds (Release 1.3 Layout, section 4).
+With its record committed, the release bars passed on the same database.
 
 8.2 CENELEC-A guard
 -------------------

@@ -30,7 +30,8 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.3 layout, flow database      c56cdec  GDS, signoff --only  -0.021      -0.021      -0.080      0         0/-    -               -
 1.3 layout, closing ECO        c1c4def  GDS, signoff         0.000       0.000       0.052       0         0/0    923,582         53.8%
 1.3 layout, release bars       9be719e  signoff --release    0.000       0.000       0.052       0         0/0    923,582         53.8%
-1.3 clock-tree rounds, record  d7a4cd6  GDS, signoff         0.000       0.000       0.052       0         0/0    922,142         53.7%
+1.3 tree rounds, record        d7a4cd6  GDS, signoff         0.000       0.000       0.052       0         0/0    922,142         53.7%
+1.3 tree rounds, release bars  2c80905  signoff --release    0.000       0.000       0.052       0         0/0    922,142         53.7%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.

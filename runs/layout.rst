@@ -223,6 +223,14 @@ The RTL comparison left 95 of 20,966 compare points, bits of
 ``u_fft16.partial_high`` among them, to 20,000 random cycles, with no
 register listed as recoded.
 
+With the record committed (2c80905), ``signoff run --release`` on the same
+database ended after 49 minutes with the lines below.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ocotillo_1v3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 7. Own checks, BIST and views
 =============================
 

@@ -22,7 +22,10 @@ database. `make signoff` builds it from a clean checkout and signs it off on
 of commit d7a4cd6) gave **SIGNOFF PASS ocotillo_1v3: 29 passed**, and every
 check of the project's own, BIST on the final netlist and the views'
 read-back passed on the same database (clk register-tree skew 0.302 ns at
-slow and 0.133 ns at fast, against 0.45 and 0.17 ns).
+slow and 0.133 ns at fast, against 0.45 and 0.17 ns). With that record
+committed (2c80905), `signoff run --release` on the same database gave
+**SIGNOFF PASS ocotillo_1v3: 30 passed** under the release bars, with the
+record check 21 of 21.
 
 Releases 1.0 to 1.2 stay buildable from the same sources, since the 1.0 RTL
 and scripts are unchanged and every later change is a patch in `eco/`. Release
@@ -259,7 +262,7 @@ models of the SRAMs. The integration notes list these limits.
 Release 1.3: the patch, its bench cases, coverage, mutants and the proof of
 the new survivor, the layout by the 1.0 flow, the three clock-tree rounds,
 the closing ECO, sign-off with its record (SIGNOFF PASS, 29 checks) and its
-release bars, BIST on the final netlist, the views and every
+release bars (SIGNOFF PASS, 30 checks), BIST on the final netlist, the views and every
 check of the project's own are done. Open or left as noted:
 
 - The clock-tree rounds are written edit lists that name this run's tree
