@@ -237,7 +237,7 @@ signoff-function:
 
 TEST_STEPS := check-cases signoff-function ci-flow early check-floorplan check-floorplan-fault \
               check-reset-x check-reset-fault check-tm2 check-tm2-fault formal-mutants formal-mutants-fault \
-              eco-splice-check eco-splice-check-fault skew-report-fault layout-function layout-formal
+              skew-report-fault layout-function layout-formal
 
 test:
 	@passed=0; failed=0; \

@@ -172,7 +172,9 @@ layout-views: $(LAYOUT_ECO)/9_final.gds
 
 # A plain run records the figures, LAYOUT_RELEASE=1 applies the release bars
 # against that record. The project's checks run in the copy on the closing
-# ECO's database.
+# ECO's database. The BIST runs on the netlist and the read-back of the views
+# need nothing of signoff's, so they run beside it with their output in
+# layout_checks.log; the own checks read signoff's IR maps and follow it.
 LAYOUT_SIGNOFF_OUT := $(LAYOUT_DIR)/signoff/$(if $(LAYOUT_RELEASE),release,full)
 LAYOUT_CHECK_VARS  := CHECK_FLOW=$(abspath $(LAYOUT_ECO)) CHECKS_DIR=$(abspath $(LAYOUT_DIR)/checks) \
                       CHECK_LOGS=$(LAYOUT_LOGS) \
@@ -188,12 +190,18 @@ layout-own-checks:
 
 layout-signoff: layout-views
 	@mkdir -p $(LAYOUT_LOGS)
-	@failed=0; \
+	@( failed=0; \
+	   $(LAYOUT_MAKE) bist-netlist bist-netlist-sdf $(LAYOUT_BIST_VARS) || failed=$$((failed + 1)); \
+	   $(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
+	   exit $$failed ) > $(LAYOUT_LOGS)/layout_checks.log 2>&1 & checks=$$!; \
+	failed=0; \
 	signoff run signoff/ocotillo_1v3.toml -j 8 $(if $(LAYOUT_RELEASE),--release,--record) \
 	  --out $(LAYOUT_SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	$(SUBMAKE) --no-print-directory layout-own-checks || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) bist-netlist bist-netlist-sdf $(LAYOUT_BIST_VARS) || failed=$$((failed + 1)); \
-	$(LAYOUT_MAKE) views-check $(LAYOUT_VIEWS_VARS) || failed=$$((failed + 1)); \
+	wait $$checks; checks_failed=$$?; \
+	echo "=== BIST on the netlist and views read-back ($(LAYOUT_LOGS)/layout_checks.log)"; \
+	cat $(LAYOUT_LOGS)/layout_checks.log; \
+	failed=$$((failed + checks_failed)); \
 	echo "Release 1.3 sign-off: $$failed steps failed"; [ $$failed -eq 0 ]
 
 .PHONY: layout-source layout-function layout-formal layout-route layout-eco layout-skew-report skew-report-fault layout-views layout-image \
