@@ -438,15 +438,16 @@ views of section 7 were rebuilt from the ECO database and read back. The 1.1
 release was built as the 1.0 rebuild followed by ``make eco-signoff`` on its
 database, not as one ``make signoff`` from an empty build folder.
 
-Release 1.3 passed every sign-off check of its own configuration (Release 1.3
-Layout, section 6), with a fast-corner hold margin of 0.052 ns, every check
-of the project's own, BIST on its netlist and the views' read-back, all on
-the database of one ``make signoff`` run. Its clk register-tree skew is
+Release 1.3 was built and judged by one ``make signoff`` from a clean
+checkout with an empty build folder (Release 1.3 Layout, section 1). It
+passed every sign-off check of its own configuration, with a fast-corner hold
+margin of 0.052 ns, every check of the project's own, BIST on its netlist and
+the views' read-back, and is signed off. Its clk register-tree skew is
 0.302 ns at the slow corner against 0.45 ns and 0.133 ns at the fast corner
-against 0.17 ns, in the func and bist modes. The 1.0 flow alone left 0.572 ns
-at slow on this layout; three clock-tree rounds of written edits on the
-routed database brought it within the bounds (Release 1.3 Layout, section 4).
-With its record committed, the release bars passed on the same database.
+against 0.17 ns, in the func and bist modes. The 1.0 flow alone leaves
+0.572 ns at slow on this layout; three clock-tree rounds of written edits on
+the routed database bring it within the bounds (Release 1.3 Layout, section
+4).
 
 8.2 CENELEC-A guard
 -------------------

@@ -32,6 +32,7 @@ release run, release bars      6e7f839  signoff --release    0.000       0.000  
 1.3 layout, release bars       9be719e  signoff --release    0.000       0.000       0.052       0         0/0    923,582         53.8%
 1.3 tree rounds, record        d7a4cd6  GDS, signoff         0.000       0.000       0.052       0         0/0    922,142         53.7%
 1.3 tree rounds, release bars  2c80905  signoff --release    0.000       0.000       0.052       0         0/0    922,142         53.7%
+1.3 record, empty build        4c02ad7  GDS, signoff         0.000       0.000       0.052       0         0/0    922,142         53.7%
 =============================  =======  ===================  ==========  ==========  ==========  ========  =====  ==============  ======
 
 The records below give the cause and the fix for each.
@@ -63,11 +64,12 @@ The records below give the cause and the fix for each.
   comparison, the figures against 1.1, sign-off with its setup miss, the own
   checks, BIST and views, the ``packet_type`` listing and the earlier
   attempts. ``metal.png`` is its layout with the spare cells marked.
-- ``layout.rst``: the release 1.3 layout of the patched sources by the 1.0
-  flow, the bench on the 1.2 RTL, the first sign-off's setup and hold misses,
-  the clock-tree skew of the first 1.3 layout and the three clock-tree rounds
-  that closed it, the closing ECO, sign-off with its record and release bars,
-  and the own checks, BIST and views. ``layout.png`` is its layout.
+- ``layout.rst``: the release 1.3 record run, one ``make signoff`` from an
+  empty build folder with the time of each stage, the bench on the 1.2 RTL,
+  the first sign-off's setup and hold misses, the clock-tree skew of the
+  first 1.3 layout and the three clock-tree rounds that closed it, the
+  closing ECO, sign-off, the own checks, BIST and views, and the earlier 1.3
+  runs. ``layout.png`` is its layout.
 - ``signoff.csv``: the main figures of the release pass (``ocotillo``), of
   the release 1.1 run (``ocotillo_eco``) and of the release 1.3 record run
   (``ocotillo_1v3``), written by ``signoff run --record``.

@@ -7,38 +7,49 @@ Release 1.3 Layout
 
 Release 1.3 is the release 1.2 logic with the RUN correction of
 ``eco/run.patch``, laid out anew by the 1.0 flow in the 1.0 die, pad ring and
-floorplan. The run is ``make layout-views`` in a clean clone of commit c56cdec
-with an empty build folder and the lock beside it, started at 13:47 UTC on
-2026-12-27, at twelve threads. The copy in ``build/layout/src`` holds the 1.0
-sources with ``eco/guard.patch``, ``eco/events.patch`` and ``eco/run.patch``
-applied, and the 1.0 flow ran in it unchanged. The clock-tree rounds of
-section 4, the closing ECO of section 5 and sign-off ran in the same clone
-after it was brought to later commits, which change no input of the flow's
-stages (section 8).
+floorplan. Its record run is one ``make signoff`` in a clean clone of commit
+4c02ad7 with an empty build folder and the lock beside it, started at 00:06
+UTC on 2026-12-28, at twelve threads. ``make signoff`` wrote the copy in
+``build/layout/src``, which holds the 1.0 sources with ``eco/guard.patch``,
+``eco/events.patch`` and ``eco/run.patch`` applied, ran the 1.0 flow in it
+unchanged, then the three clock-tree rounds (section 4), the closing ECO
+(section 5), the views, ``signoff run --record`` and the project's checks
+(sections 6 and 7).
 
-The table gives each stage from the copy's ``build/logs/times.txt``.
+The table gives each stage from the copy's ``build/logs/times.txt`` and from
+``build/layout/logs/times.txt``.
 
 =========================  ==========  ===============================================
 Stage                      Time        Result
 =========================  ==========  ===============================================
-synthesis to placement     340 s       41,222 cells, 369 more than release 1.0
-scan and clock trees       265 s       setup met, hold met in every session
-global route and repair    642 s       no overflow
-detailed route             1,986 s     0 violations
-ECO, first round           1,595 s     setup -0.876 ns after extraction, 0 ns after
+synthesis to placement     319 s       41,222 cells, 369 more than release 1.0
+scan and clock trees       227 s       setup met, hold met in every session
+global route and repair    475 s       no overflow
+detailed route             1,881 s     0 violations
+flow ECO, first round      2,085 s     setup -0.876 ns after extraction, 0 ns after
                                        repair; 90 pins over a limit, 99 cells new or
                                        changed, 162 nets routed again
-ECO, second round          1,074 s     10 pins over a limit, 12 clock buffers, 102
+flow ECO, second round     1,368 s     10 pins over a limit, 12 clock buffers, 102
                                        nets routed again
-ECO, third round           1,070 s     10 pins on the heavier wires, 10 clock branches
+flow ECO, third round      1,455 s     10 pins on the heavier wires, 10 clock branches
                                        hoisted, 3 + 6 buffers, 34 nets routed again
-ECO, fourth round          1,340 s     407 delay buffers on clk branches, 503 nets
+flow ECO, fourth round     1,763 s     407 delay buffers on clk branches, 503 nets
                                        routed again
-final and GDS              170 s       own fill and the kit's TopMetal fill
+clock-tree rounds 1 to 3   3,235 s     740, 1,654 and 841 s (section 4)
+closing ECO, setup         1,658 s     section 5
+closing ECO, hold          818 s       section 5
+final and GDS              207 s       own fill and the kit's TopMetal fill
+views                      96 s        GDS, LEF, Liberty, netlists, SPEF, mode SDCs
+sign-off                   4,284 s     section 6; BIST on the netlist and the views'
+                                       read-back beside it (section 7)
+own checks                 490 s       section 7
 =========================  ==========  ===============================================
 
-The flow took 2 hours 21 minutes to GDS, against 3 hours 28 minutes for the
-1.0 rebuild at eight threads (Release 1.0 Rebuilt in One Run).
+The layout took 4 hours 20 minutes to its views, and the whole ``make
+signoff`` 5 hours 40 minutes (20,389 s). The machine ran slower than in the
+earlier 1.3 runs (section 8), where the same stages took 2 hours 21 minutes
+to the flow's GDS and 474, 880 and 485 s for the clock-tree rounds, at the
+same thread count.
 
 2. The bench on the 1.2 RTL
 ===========================
@@ -127,16 +138,16 @@ antennas. Each list gives the arrivals that it was read from.
 ==========  ========================================  ==========  ====================================
 Round       Edits                                     Time        Registers after (func, then bist)
 ==========  ========================================  ==========  ====================================
-1           channel driver into the channel, fed      474 s       slow 2.006 to 2.678 ns, fast 0.919 to
+1           channel driver into the channel, fed      740 s       slow 2.006 to 2.678 ns, fast 0.919 to
             from ``clkbuf_2_0_2``; 16 delay buffers               1.192 ns: the channel branch now
             out; one delay buffer ahead of the                    first, by more than its excess
             operand leaf; 12 nets routed
-2           four delay buffers on the channel         880 s       slow 2.374 to 2.677 ns (0.303), fast
+2           four delay buffers on the channel         1,654 s     slow 2.374 to 2.677 ns (0.303), fast
             branch, one on the early FFT quad leaf;               1.054 to 1.187 ns (0.133); in bist
             two more delay buffers out; 10 nets                   mode 2.374 to 2.801 and 1.054 to
                                                                   1.302 ns: the 51 collar registers of
                                                                   the band-buffer SRAMs late
-3           seven delay buffers ahead of the three    485 s       bist: slow 2.370 to 2.678 ns (0.308),
+3           seven delay buffers ahead of the three    841 s       bist: slow 2.370 to 2.678 ns (0.308),
             band-buffer collar gates out; 3 nets                  fast 1.054 to 1.186 ns (0.132)
 ==========  ========================================  ==========  ====================================
 
@@ -160,14 +171,14 @@ changed.
 =======================  ==========  =================================================
 Stage                    Time        Result
 =======================  ==========  =================================================
-setup at slow            977 s       worst -0.327 ns on the heavier wires, 0 ns after:
+setup at slow            1,658 s     worst -0.327 ns on the heavier wires, 0 ns after:
                                      27 slew, 17 capacitance and 4 fanout pins, 7
                                      buffers, 15 gates sized, 22 cells new or
                                      changed, 58 nets routed again, 1 antenna diode
-hold at fast             596 s       worst +0.018 ns against the flow's 0.05 ns
+hold at fast             818 s       worst +0.018 ns against the flow's 0.05 ns
                                      margin, +0.050 ns after: 26 hold buffers on 26
                                      endpoints, 52 nets routed again
-final and GDS            149 s       own fill and the kit's TopMetal fill
+final and GDS            207 s       own fill and the kit's TopMetal fill
 =======================  ==========  =================================================
 
 Each detailed route ended with 0 violations and no antenna left. On the first
@@ -178,31 +189,34 @@ apart.
 6. Sign-off
 ===========
 
-``make signoff`` in the clone at d7a4cd6 found the flow's stages and the
-three clock-tree rounds current, ran the closing ECO and the final stages,
-and then ``signoff run --record`` on the final database. Sign-off ended with
-the lines below after 59 minutes, and the whole ``make signoff`` after 93.
+``signoff run --record`` on the final database ended with the lines below
+after 71 minutes.
 
 .. code-block:: text
 
-   PASS  slack        57 of 57 items passed, 357 s
-   PASS  drc          3 of 3 items passed, 2755 s
-   PASS  rtl          7 of 7 items passed, 3074 s
-   PASS  mutants      2 of 2 items passed, 3287 s
-   PASS  gatesim      24 of 24 items passed, 3538 s
+   PASS  slack        57 of 57 items passed, 294 s
+   PASS  drc          3 of 3 items passed, 3871 s
+   PASS  rtl          7 of 7 items passed, 4024 s
+   PASS  gatesim      24 of 24 items passed, 4231 s
+   PASS  mutants      2 of 2 items passed, 4284 s
    PASS  goals        9 of 9 items passed, 0 s
    N/A   record       19 figures were written to runs/signoff.csv, not compared
-   figures: bench_sample_cycles=112 bench_link_load_pct=23.3 bench_bist_cycles=2584
-   bench_run_boundary_misses=0 bench_lost_events=0 bench_tilt_db=20 synth_cells=41186
-   die_area_um2=5.4476e+06 core_area_um2=2.5986e+06 cell_area_um2=9.2214e+05
-   wire_length_um=2.5683e+06 power_mw=39.557 period_ns=7.4405 setup_slack_ns=0
-   hold_slack_ns=0.051832 timed_endpoints=54329 exceptions=15 excepted_endpoints=176
+   figures: bench_sample_cycles=112 bench_link_load_pct=23.3
+   bench_bist_cycles=2584 bench_run_boundary_misses=0 bench_lost_events=0
+   bench_tilt_db=20 synth_cells=41186 die_area_um2=5.4476e+06
+   core_area_um2=2.5986e+06 cell_area_um2=9.2214e+05 wire_length_um=2.5683e+06
+   power_mw=39.557 period_ns=7.4405 setup_slack_ns=0 hold_slack_ns=0.051832
+   timed_endpoints=54329 exceptions=15 excepted_endpoints=176
    max_delays_ns=7.4405
    SIGNOFF PASS ocotillo_1v3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The 19 figures that it wrote to ``runs/signoff.csv`` equal the committed
+record of the earlier 1.3 run value for value. The bench's twelve runs took
+94 s in all, over the 40 s that sign-off advises (62 s in the earlier run).
+
 The table compares the figures with release 1.0 (Release 1.0 Pass) and with
-the first 1.3 layout, whose record run at c1c4def also gave SIGNOFF PASS
-with 29 checks but failed the clock-tree check (section 4).
+the first 1.3 layout (section 8), which passed sign-off with 29 checks but
+failed the clock-tree check (section 4).
 
 =====================  ============  ================  ============
 Figure                 Release 1.0   First 1.3 layout  Release 1.3
@@ -223,8 +237,10 @@ The RTL comparison left 95 of 20,966 compare points, bits of
 ``u_fft16.partial_high`` among them, to 20,000 random cycles, with no
 register listed as recoded.
 
-With the record committed (2c80905), ``signoff run --release`` on the same
-database ended after 49 minutes with the lines below.
+The release bars have not run on this run's database. With the record of
+the d7a4cd6 run committed (2c80905), ``signoff run --release`` on that run's
+database, which this run's equals byte for byte (section 8), ended after 49
+minutes with the lines below.
 
 .. code-block:: text
 
@@ -254,23 +270,33 @@ passed: the clean run and one run per macro with a stuck bit, each fault in
 its own fail bit, and clean runs with SDF at slow and fast. The views were
 written from this database and each read back by its consuming tool (GDS,
 LEF, Liberty at three corners, both netlists, SPEF and the mode SDCs).
-``check-floorplan`` in the copy passed on its placement in the first 1.3
-layout; the placement stages have not run again since.
+``check-floorplan`` in the copy passed on the first 1.3 layout's placement,
+and this run's ``4_place.odb`` is equal to it byte for byte; ``make
+signoff`` does not run that check.
 
-8. Notes
-========
+8. Earlier runs and notes
+=========================
 
-- The clone was brought from c56cdec to later commits between the flow and
-  the closing ECO, before the clock-tree rounds, and again before each
-  sign-off. They add the bench cases, the closing ECO, the clock-tree rounds,
-  the sign-off configuration and documents, and none changes the RTL, the
-  flow scripts, the constraints or the design file. The copy's make found
-  its flow current each time.
-- The flow and the ECO stages ran at twelve threads, so their results are
-  repeatable at that count only (``LAYOUT_THREADS``). The rounds' edit lists
-  name cells of this run's clock tree, so a flow that builds another tree
-  stops at the first name it lacks. One ``make signoff`` from an empty build
-  folder at the final commit has not been run.
+- The first 1.3 layout was ``make layout-views`` in a clean clone of commit
+  c56cdec with an empty build folder, at twelve threads. Its closing ECO,
+  without the clock-tree rounds, and its record run at c1c4def gave SIGNOFF
+  PASS with 29 checks, and the release bars at 9be719e passed, but its clk
+  register-tree skew was 0.581 ns at slow and 0.387 ns at fast (section 4).
+  The clock-tree rounds were then written from that clone's arrival tables,
+  and ``make signoff`` at d7a4cd6 ran them, the closing ECO and sign-off in
+  the same clone on the flow's database (SIGNOFF PASS with 29 checks, clk
+  skew 0.302 ns at slow and 0.133 ns at fast), with the release bars at
+  2c80905 (SIGNOFF PASS with 30 checks, record 21 of 21).
+- Every database of the 4c02ad7 run, from the synthesized netlist to the
+  final ``9_final.odb``, ``9_final.def`` and ``9_final.v``, is equal byte for
+  byte to the one of the same stage in the clone of the runs above (md5 sums
+  of the flow's and the ECO's ``.odb`` files). The final GDS differs only in
+  its dates and in the order of the 485,772 elements of the fill cell, which
+  hold the same shapes; the other 355 cells are equal element for element.
+- The flow and the ECO stages run at twelve threads, so their results repeat
+  at that count only (``LAYOUT_THREADS``). The rounds' edit lists name cells
+  of the tree that the flow builds so, and a flow that built another tree
+  would stop at the first name it lacks.
 - The edit lists were written from the arrival tables, not searched by a
   program, and the first round's move overshot (section 4).
 - The layout has no spare cells.
